@@ -6,6 +6,7 @@ ABSTRACT_SOURCE := 6_final
 include flow/flow.mk
 include flow/scan.mk
 include checks/checks.mk
+include tb/scan_rule.mk
 
 SIGNOFF_CORES ?= 8
 
@@ -39,12 +40,12 @@ docs-check:
 	@echo "documents parse"
 
 # Sign-off groups that CI runs at every landing
-signoff-function:
+signoff-function: sram-views
 	signoff run signoff/rl_partition.toml -j $(SIGNOFF_CORES) --out build/signoff/rl_partition.function --only lock,design,bench,mutants,coverage
 	signoff run signoff/powassan_rl.toml -j $(SIGNOFF_CORES) --out build/signoff/powassan_rl.function --only lock,design,bench,mutants,coverage
 
-signoff-early: rl_partition-global-place powassan_rl-synth
+signoff-early: rl_partition-global-place powassan_rl-synth sram-views
 	signoff run signoff/rl_partition.toml -j $(SIGNOFF_CORES) --early build/rl_partition/3_1_global_place.odb
 	signoff run signoff/powassan_rl.toml -j $(SIGNOFF_CORES) --early build/powassan_rl/1_synth.v
 
-ci: model-test docs-check xcheck xcheck-catches check-chains-catches signoff-function flow-ci check-floorplan-catches signoff-early
+ci: model-test docs-check xcheck xcheck-catches scan-rule-catches check-chains-catches signoff-function flow-ci check-floorplan-catches signoff-early

@@ -876,6 +876,15 @@ clock multiplexer wrapper ``rl_clock_mux``, and the APB flops shift with the
 top. Both reset synchronizers are bypassed in test mode, and the tester drives
 ``rst_n`` and ``presetn`` directly.
 
+The tester must change ``test_mode`` and ``scan_en`` only while the test clock
+is stopped, with no edge on ``clk`` for at least 4 ns (two test clock cycles)
+before and after each change. The scan enable fans out to every scan flop, so
+it is treated as a static signal and is not timed at the test clock, and
+``test_mode`` is treated the same way. The paths from both ports are bounded to
+four core cycles (4.48 ns) and have no hold check, which holds only under this
+rule. The testbench stops ``clk`` low around each change and fails any run that
+breaks the rule.
+
 Resets
 ------
 

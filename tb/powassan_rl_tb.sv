@@ -8,6 +8,11 @@ module powassan_rl_tb;
   localparam real PCLK_HALF_NS = 5.0;
   localparam real PCLK_PHASE_NS = 3.37;
   localparam real TEST_CLOCK_HALF_NS = 1.0;
+  localparam real SCAN_QUIET_NS = 4.0;
+  localparam real SLOT_LEAD_NS = 0.25;
+  localparam int  SHIFT_CYCLES = 600;
+  localparam int  SLOT_AFTER_EDGES = 300;
+  localparam int  GROUPS = 5;
   localparam real RESET_NS = 40.0;
   localparam int  TEST_RESET_CYCLES = 24;
   localparam int  LATENCY_LIMIT = 12;
@@ -165,6 +170,10 @@ module powassan_rl_tb;
   bit     pclk_stopped;
   real    period_ns;
   bit     test_clock;
+  bit     clock_hold;
+  event   clock_parked;
+  event   clock_release;
+  bit     break_scan_rule;
   int     error_count;
   longint cycle;
   bit     monitor_on;
@@ -266,9 +275,15 @@ module powassan_rl_tb;
       $display("core clock period %0.3f ns", period_ns);
     end
     test_clock = 1'b0;
+    clock_hold = 1'b0;
     pclk_stopped = 1'b0;
     clk = 1'b0;
     forever begin
+      // Held low after a falling edge
+      if (clock_hold) begin
+        -> clock_parked;
+        @(clock_release);
+      end
       if (test_clock) begin
         #(TEST_CLOCK_HALF_NS);
         clk = 1'b1;
@@ -292,6 +307,44 @@ module powassan_rl_tb;
       #(PCLK_HALF_NS);
       pclk = 1'b0;
       #(PCLK_HALF_NS);
+    end
+  end
+
+  // Scan enable and test mode rule
+
+  // The flow times scan_en and test_mode as static signals, so any change of them within SCAN_QUIET_NS of
+  // an edge of clk fails the run. Their first values at time zero are set before clk starts and are not
+  // checked.
+  longint clock_edge_ps = -1_000_000;
+  longint clock_rise_ps = -1_000_000;
+  longint mode_change_ps = -1_000_000;
+
+  // The product $realtime * 1000.0 comes out in whole nanoseconds in Verilator, so the time goes through a
+  // variable first
+  function automatic longint now_ps();
+    realtime now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  always @(clk) begin
+    if (now_ps() - mode_change_ps < longint'(SCAN_QUIET_NS * 1000.0)) begin
+      fail($sformatf("scan rule: clk %s %0.3f ns after a change of test_mode or scan_en", clk ? "rose" : "fell",
+                     (now_ps() - mode_change_ps) / 1000.0));
+    end
+    clock_edge_ps = now_ps();
+    if (clk) begin
+      clock_rise_ps = now_ps();
+    end
+  end
+
+  always @(test_mode or scan_en) begin
+    if (now_ps() > 0) begin
+      if (now_ps() - clock_edge_ps < longint'(SCAN_QUIET_NS * 1000.0)) begin
+        fail($sformatf("scan rule: test_mode %b scan_en %b changed %0.3f ns after an edge of clk", test_mode,
+                       scan_en, (now_ps() - clock_edge_ps) / 1000.0));
+      end
+      mode_change_ps = now_ps();
     end
   end
 
@@ -2721,8 +2774,24 @@ module powassan_rl_tb;
       @(negedge clk);
     endtask
 
+    // Stops clk low around a change of test_mode and scan_en, and switches the clock source while it is stopped
+    task automatic set_test_inputs(logic test_mode_value, logic scan_en_value, bit on_test_clock);
+      clock_hold = 1'b1;
+      @(clock_parked);
+      #(SCAN_QUIET_NS);
+      bench_test_mode = test_mode_value;
+      bench_scan_en = scan_en_value;
+      -> test_drive;
+      test_clock = on_test_clock;
+      #(SCAN_QUIET_NS);
+      clock_hold = 1'b0;
+      -> clock_release;
+    endtask
+
     task automatic test_shift();
       real start_ns;
+      real slot_start_ns [GROUPS];
+      int  shift_edges;
       start_run();
       program_quiet_profiles();
       traffic_defaults();
@@ -2737,27 +2806,41 @@ module powassan_rl_tb;
       monitor_on = 1'b0;
       release_seen = 1'b0;
       check_codewords = 1'b0;
-      bench_test_mode = 1'b1;
-      bench_scan_en = 1'b1;
-      -> test_drive;
-      test_clock = 1'b1;
+      set_test_inputs(1'b1, 1'b1, 1'b1);
       @(posedge clk);
       start_ns = $realtime;
-      repeat (600) begin
+      shift_edges = 0;
+      repeat (SHIFT_CYCLES) begin
         @(negedge clk);
+        shift_edges++;
+
+        // Edge n after scan_en rises clocks group (n - 1) mod 5, because group_select rests on group 0
+        if (shift_edges > SLOT_AFTER_EDGES && shift_edges <= SLOT_AFTER_EDGES + GROUPS) begin
+          slot_start_ns[(shift_edges - 1) % GROUPS] = clock_rise_ps / 1000.0 - SLOT_LEAD_NS;
+        end
+
         bench_scan_in = {$urandom, $urandom, $urandom};
         -> test_drive;
       end
       @(posedge clk);
       $display("FIGURE shift_start_ns %0.2f", start_ns);
       $display("FIGURE shift_end_ns %0.2f", $realtime);
+      for (int group = 0; group < GROUPS; group++) begin
+        $display("FIGURE group%0d_slot_start_ns %0.2f", group, slot_start_ns[group]);
+        $display("FIGURE group%0d_slot_end_ns %0.2f", group, slot_start_ns[group] + 2.0 * TEST_CLOCK_HALF_NS);
+      end
 
       // Capture: the APB side runs on the test clock and its resets bypass the synchronizers, so its
       // registers answer with pclk stopped
       section("capture");
-      @(negedge clk);
-      bench_scan_en = 1'b0;
-      -> test_drive;
+      // +break_scan_rule drops scan_en with clk running, for the negative check in tb/scan_rule.mk
+      if (break_scan_rule) begin
+        @(negedge clk);
+        bench_scan_en = 1'b0;
+        -> test_drive;
+      end else begin
+        set_test_inputs(1'b1, 1'b0, 1'b1);
+      end
       pclk_stopped = 1'b1;
       bench_rst_n = 1'b0;
       bench_presetn = 1'b0;
@@ -2774,10 +2857,7 @@ module powassan_rl_tb;
       pclk_stopped = 1'b0;
 
       section("back to function");
-      @(negedge clk);
-      bench_test_mode = 1'b0;
-      -> test_drive;
-      test_clock = 1'b0;
+      set_test_inputs(1'b0, 1'b0, 1'b0);
       repeat (4) @(negedge clk);
       bench_rst_n = 1'b0;
       bench_presetn = 1'b0;
@@ -3074,6 +3154,7 @@ module powassan_rl_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    break_scan_rule = $test$plusargs("break_scan_rule");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "mixed";
     end
