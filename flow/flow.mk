@@ -86,6 +86,19 @@ endef
 $(eval $(call level_rules,rl_partition,partition))
 $(eval $(call level_rules,powassan_rl,top))
 
+# SRAM views for sign-off
+# Sign-off adds the specification's SRAM power to each instance, so its
+# Liberty copies of the SRAMs carry timing alone.
+SRAM_VIEW_DIR := $(BUILD_ROOT)/sram_views
+SRAM_VIEWS := $(patsubst %,$(SRAM_VIEW_DIR)/%.lib,$(SYNTH_MACROS))
+
+$(SRAM_VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(SCRIPTS)/sram_power_view.py
+	@mkdir -p $(@D)
+	@python3 $(SCRIPTS)/sram_power_view.py $< $@
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
 # partition abstract
 # The top reads the partition's LEF and its Liberty at each corner, written
 # from the routed partition and its extracted parasitics.
@@ -169,7 +182,7 @@ define backend_rules
 
 $(1)-cts: $(1)-scan
 	@$(STAGE) $$($(1)_DIR)/4_cts.odb $$($(1)_DIR)/logs/4_cts.log \
-	  $$($(1)_DIR)/3_3_scan.odb $(SCRIPTS)/clock_tree_$(2).tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl \
+	  $$($(1)_DIR)/3_3_scan.odb $(SCRIPTS)/clock_tree_$(2).tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl \
 	  $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
 	  env $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/clock_tree_$(2).tcl
 
@@ -231,16 +244,19 @@ FINAL_CHECKS := check-chains shift-sim check-targets clock-slew flat-timing
 # The flat timing check takes each level's slow.spef and fast.spef from one folder.
 FLAT_PARASITICS_DIR := $(BUILD_ROOT)/checks/parasitics
 
+# Each level runs whole, in its default folder where the top finds the
+# partition's report, and then its shift-window configuration for power and IR.
 .PHONY: signoff
-signoff: $(addsuffix -gds,$(LEVELS))
+signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$$level.full || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$${level}_shift.toml -j $(SIGNOFF_CORES) --only power,ir || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  mkdir -p $(FLAT_PARASITICS_DIR)/$$level; \
-	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level.full/parasitics/SS.spef $(FLAT_PARASITICS_DIR)/$$level/slow.spef; \
-	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level.full/parasitics/FF.spef $(FLAT_PARASITICS_DIR)/$$level/fast.spef; \
+	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level/parasitics/SS.spef $(FLAT_PARASITICS_DIR)/$$level/slow.spef; \
+	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level/parasitics/FF.spef $(FLAT_PARASITICS_DIR)/$$level/fast.spef; \
 	done; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CHECK_DB=6_final \
 	  FLAT_PARASITICS="$(FLAT_PARASITICS_DIR)/powassan_rl $(FLAT_PARASITICS_DIR)/rl_partition" || status=1; \
