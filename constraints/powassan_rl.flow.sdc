@@ -1,12 +1,10 @@
 # powassan_rl for placement and repair: function timing with the test pins free
-source [file join [file dirname [info script]] powassan_rl.func.sdc]
-
 # The flow times the scan paths and the reset bypass too, so that placement
 # and hold repair see them; the mode files fix test_mode and scan_en for
 # sign-off. With test_mode free, the group gates also keep their clocks in
 # OpenSTA, which stops a clock at a gate whose enable is held high.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
+set ::test_pins_free 1
+source [file join [file dirname [info script]] powassan_rl.func.sdc]
 
 # scan_en and test_mode are held still around the test clock's pulses: the
 # test program changes them with the test clock stopped for at least two of

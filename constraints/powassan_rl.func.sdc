@@ -20,8 +20,14 @@ set_max_transition -clock_path 60 [all_clocks]
 # test_mode low opens the five group gates, selects pclk for the APB domain and
 # puts both reset synchronizers in the reset path. scan_en low holds every scan
 # flop on D and leaves the functional clock gates to their enables.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow constraints leave both free. They must be free before the port
+# delays below are set, because with test_mode at 0 the group gates' enables
+# are constant and OpenSTA passes no clock edge through them, which leaves only
+# the group select registers to set the ports' reference arrival.
+if {![info exists ::test_pins_free]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

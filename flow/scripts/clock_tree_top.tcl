@@ -10,6 +10,25 @@ set_dont_use $dont_use_cells
 # port buffers
 buffer_ports -inputs -outputs
 
+set block [ord::get_db_block]
+
+# clock pins off the net while the tree is built
+# The event SRAMs leave their nets until the register trees stand, as in the
+# partition. The test clock select registers only drive the group gates'
+# enables, so they belong at the root beside the gates; left on the net, the
+# builder balanced them against the gated branches with a chain of 30
+# buffers (run t3).
+source $::env(FLOW_DIR)/scripts/macro_clock.tcl
+set sram_clock_pins [detach_macro_clocks $macros {wclk rclk}]
+set select_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match $select_registers [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  lappend select_clock_pins $iterm
+  $iterm disconnect
+}
+utl::info FLW 35 "[llength $select_clock_pins] select registers and [llength $sram_clock_pins] SRAM clock pins off the tree"
+
 # tree
 # Each partition hangs alone on its group gate. The builder takes the
 # partition's insertion delay from the clock-tree arcs of its timing view and
@@ -18,10 +37,37 @@ buffer_ports -inputs -outputs
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none
 
-# timing on the built tree
+# select registers onto the net of the nearest group gate's clock pin
+set gate_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match $group_gates [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_clock_pins [$inst findITerm CLK]
+  }
+}
+foreach iterm $select_clock_pins {
+  lassign [$iterm getAvgXY] - x y
+  set best_distance inf
+  foreach gate_pin $gate_clock_pins {
+    lassign [$gate_pin getAvgXY] - gate_x gate_y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$gate_pin getNet]
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 36 "[[$iterm getInst] getName]/CLK on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# SRAM clock pins onto the trees, at their registers' arrival
 set ::clock_tree_built 1
 read_sdc constraints/$level.flow.sdc
 estimate_parasitics -placement
+set targets [attach_macro_clocks $sram_clock_pins $macros $sram_clock_buffer $sram_clock_reach \
+  $sram_buffer_delay $clock_wire_delay]
+
+# timing on the built tree
+report_macro_clocks $sram_clock_pins $targets
 foreach partition [get_cells -filter "ref_name == rl_partition"] {
   set pin [get_pins [get_full_name $partition]/clk]
   utl::info FLW 33 [format "%s/clk at %.1f ps" [get_full_name $partition] [get_property $pin arrival_max_rise]]
@@ -32,7 +78,7 @@ report_clock_skew -hold
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

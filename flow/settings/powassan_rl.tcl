@@ -47,7 +47,14 @@ set report_path_count 40
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
-set hold_margin 10
+set select_registers {u_test_clocks.group_select*}
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_buffer_delay 25
+set clock_wire_delay 0.6
+set sram_clock_reach 40
+set cts_hold_margin 10
+# Routing took 16 ps of hold off a partition path after global routing (run p4).
+set hold_margin 20
 
 # routing
 set routing_adjustment 0.25

@@ -38,11 +38,17 @@ set report_path_count 40
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
-set sram_clock_buffer BUFx4_ASAP7_75t_SL
+# BUFx4 gave 74 ps of slew at the SRAM pin at SS (run p4)
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
 # slow-corner estimates for placing the SRAMs on the tree, ps and ps per um
 set sram_buffer_delay 25
 set clock_wire_delay 0.6
-set hold_margin 10
+# longest wire, um, from a tree tap to an SRAM's clock buffer
+set sram_clock_reach 40
+set cts_hold_margin 10
+# Routing took 16 ps of hold off an SRAM input after global routing (run p4),
+# and flat timing reads a block's hold a few ps worse than the block alone.
+set hold_margin 25
 
 # routing
 set routing_adjustment 0.25
