@@ -37,26 +37,26 @@ utl::info FLW 35 "[llength $select_clock_pins] select registers and [llength $sr
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none
 
-# select registers onto the net of the nearest group gate's clock pin
-set gate_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[string match $group_gates [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_clock_pins [$inst findITerm CLK]
-  }
-}
+# select registers onto their group gates' clock nets
+# Register k drives gate k's enable, so it takes the clock of that gate's pin.
 foreach iterm $select_clock_pins {
-  lassign [$iterm getAvgXY] - x y
-  set best_distance inf
-  foreach gate_pin $gate_clock_pins {
-    lassign [$gate_pin getAvgXY] - gate_x gate_y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [$gate_pin getNet]
+  set name [[$iterm getInst] getName]
+  if {![regexp {group_select\\?\[(\d+)\\?\]} $name -> index]} {
+    utl::error FLW 37 "no group index in $name"
+  }
+  set gate ""
+  foreach inst [$block getInsts] {
+    if {[string match $group_gates [$inst getName]] && [string match *gate$index* [$inst getName]]
+        && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate $inst
     }
   }
-  $iterm connect $best
-  utl::info FLW 36 "[[$iterm getInst] getName]/CLK on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  if {$gate eq ""} {
+    utl::error FLW 38 "no clock gate for $name"
+  }
+  set net [[$gate findITerm CLK] getNet]
+  $iterm connect $net
+  utl::info FLW 36 "$name/CLK on [$net getName], beside [$gate getName]"
 }
 
 # SRAM clock pins onto the trees, at their registers' arrival
@@ -78,7 +78,7 @@ report_clock_skew -hold
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

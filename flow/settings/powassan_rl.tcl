@@ -53,6 +53,9 @@ set sram_buffer_delay 25
 set clock_wire_delay 0.6
 set sram_clock_reach 40
 set cts_hold_margin 10
+# About 650 scan hops between the top's gated branches need hold buffers at
+# FF, which ran into the stock limit of 20% of the instances (run t4).
+set hold_buffer_percent 40
 # Routing took 16 ps of hold off a partition path after global routing (run p4).
 set hold_margin 20
 
