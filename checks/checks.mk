@@ -31,11 +31,29 @@ shift-sim-catches: $(NETLISTS) powassan_rl-scan
 check-targets: powassan_rl-scan
 	$(OPENROAD_PYTHON) checks/targets.py $(BUILD_ROOT)/rl_partition/$(CHECK_DB).odb $(BUILD_ROOT)/powassan_rl/$(CHECK_DB).odb $(TOP_CHAIN_MAP)
 
+# Every level, corner and mode, on the parasitics in CHECK_PARASITICS (one
+# folder a level, with slow.spef and fast.spef) or else on placement estimates.
+# The top's function mode is read through its flow constraints, whose test pins
+# are free, since with test_mode at 0 OpenSTA stops the clock at the group gates.
+CHECK_CORNERS ?= SS FF
+CHECK_PARASITICS ?=
+
 clock-slew:
-	@status=0; for level in rl_partition powassan_rl; do for mode in func shift capture; do \
-	  env $(call CHECK_ENV,$$level) CORNER=$${CORNER:-SS} DATABASE=$(BUILD_ROOT)/$$level/$(CHECK_DB).odb \
-	  SDC=constraints/$$level.$$mode.sdc REPORT=$(CHECKS_BUILD)/clock_slew_$${level}_$$mode.rpt \
-	  $(OPENROAD) checks/clock_slew.tcl 2>&1 | grep -E '^clock_slew|ERROR' || status=1; done; done; exit $$status
+	@status=0; for level in rl_partition powassan_rl; do for corner in $(CHECK_CORNERS); do for mode in func shift capture; do \
+	  sdc=constraints/$$level.$$mode.sdc; [ $$level.$$mode = powassan_rl.func ] && sdc=constraints/powassan_rl.flow.sdc; \
+	  spef=; \
+	  if [ -n "$(CHECK_PARASITICS)" ]; then \
+	    spef=$(CHECK_PARASITICS)/$$level/$$([ $$corner = SS ] && echo slow || echo fast).spef; \
+	    if [ ! -f $$spef ]; then echo "clock_slew: $$level $$mode $$corner: FAIL, no $$spef"; status=1; continue; fi; \
+	  fi; \
+	  log=$(CHECKS_BUILD)/clock_slew_$${level}_$${mode}_$$corner.log; \
+	  env $(call CHECK_ENV,$$level) CORNER=$$corner DATABASE=$(BUILD_ROOT)/$$level/$(CHECK_DB).odb \
+	    $${spef:+SPEF=$$spef} SDC=$$sdc REPORT=$(CHECKS_BUILD)/clock_slew_$${level}_$${mode}_$$corner.rpt \
+	    $(OPENROAD) checks/clock_slew.tcl > $$log 2>&1 || status=1; \
+	  line=$$(grep -E '^clock_slew' $$log); \
+	  echo "clock_slew: $$level $$mode $$corner: $${line#clock_slew: }"; \
+	  [ -n "$$line" ] || { echo "  did not finish, see $$log"; status=1; }; \
+	done; done; done; exit $$status
 
 flat-timing: $(NETLISTS)
 	REPORT_DIR=$(CHECKS_BUILD)/flat_timing checks/flat_timing.sh $(NETLISTS) $(FLAT_PARASITICS)

@@ -39,7 +39,11 @@ proc ::set_max_transition {args} {
   }
   ::sdc_set_max_transition {*}$args
 }
+# The top's capture constraints leave scan_en free here, since with it at 0
+# OpenSTA passes no clock edge through the group gates (checks.mk reads the
+# flow constraints for the top's function mode for the same reason).
 set ::clock_tree_built 1
+set ::test_pins_free 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -32,8 +32,19 @@ if {$routed} {
 
 # constraints
 # Without parasitics the netlists have no clock tree yet, and clocks stay ideal.
+# With test_mode at 0, or scan_en at 0 in capture, the group gates' enables are
+# constant and OpenSTA passes no edge through them on a propagated tree, which
+# would leave every register behind them untimed. Function mode is therefore
+# read through the flow constraints, which keep both pins free and stop clk at
+# the APB clock mux, and capture with scan_en free. Both time a superset of
+# the mode's paths.
 set ::clock_tree_built $routed
-read_sdc constraints/powassan_rl.$mode.sdc
+set ::test_pins_free 1
+if {$mode eq "func"} {
+  read_sdc constraints/powassan_rl.flow.sdc
+} else {
+  read_sdc constraints/powassan_rl.$mode.sdc
+}
 if {$routed} {
   set_propagated_clock [all_clocks]
 }

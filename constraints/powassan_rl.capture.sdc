@@ -15,8 +15,13 @@ set_max_transition -clock_path 60 [all_clocks]
 # test_mode high selects group 4's clock for the APB domain and bypasses both
 # reset synchronizers. scan_en low opens all five group gates, holds every
 # scan flop on D and leaves the functional clock gates to their enables.
+# The project's own flat timing and slew checks leave scan_en free, because
+# with it at 0 the group gates' enables are constant and OpenSTA passes no
+# clock edge through them once the tree is propagated.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::test_pins_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -258,6 +258,6 @@ signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level/parasitics/SS.spef $(FLAT_PARASITICS_DIR)/$$level/slow.spef; \
 	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level/parasitics/FF.spef $(FLAT_PARASITICS_DIR)/$$level/fast.spef; \
 	done; \
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CHECK_DB=6_final \
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CHECK_DB=6_final CHECK_PARASITICS=$(FLAT_PARASITICS_DIR) \
 	  FLAT_PARASITICS="$(FLAT_PARASITICS_DIR)/powassan_rl $(FLAT_PARASITICS_DIR)/rl_partition" || status=1; \
 	exit $$status
