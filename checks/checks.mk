@@ -6,7 +6,8 @@ TOP_CHAIN_MAP := $(BUILD_ROOT)/powassan_rl/reports/chain_map.csv
 NETLISTS := $(CHECKS_BUILD)/powassan_rl.v $(CHECKS_BUILD)/rl_partition.v
 SHIFT_ARGS := --top $(CHECKS_BUILD)/powassan_rl.v --partition $(CHECKS_BUILD)/rl_partition.v --map $(TOP_CHAIN_MAP)
 
-.PHONY: check-chains check-chains-catches shift-sim shift-sim-catches check-targets clock-slew flat-timing
+.PHONY: check-chains check-chains-catches shift-sim shift-sim-catches check-targets clock-slew flat-timing \
+  shift-ir shift-ir-catches
 
 check-chains: powassan_rl-scan
 	python3 checks/check_chains.py $(TOP_CHAIN_MAP) --chains 88
@@ -57,3 +58,16 @@ clock-slew:
 
 flat-timing: $(NETLISTS)
 	REPORT_DIR=$(CHECKS_BUILD)/flat_timing checks/flat_timing.sh $(NETLISTS) $(FLAT_PARASITICS)
+
+# IR in the worst shift slot, from each level's shift-window sign-off run
+shift-ir:
+	@status=0; for level in rl_partition powassan_rl; do \
+	  python3 checks/shift_ir.py $(BUILD_ROOT)/signoff/$${level}_shift/report.json signoff/$$level.limits.toml || status=1; \
+	done; exit $$status
+
+# A shift run whose average drop is 0.12% gives 0.6% in the slot, over the
+# partition's 0.5%
+shift-ir-catches:
+	@if python3 checks/shift_ir.py tests/cases/shift_ir_over.json signoff/rl_partition.limits.toml; then \
+	  echo "shift_ir passed a slot over the limit"; exit 1; fi
+	@echo "shift_ir catches a slot over the limit"

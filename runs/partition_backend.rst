@@ -121,3 +121,78 @@ should bring them under the limit, in the same new route as the hold margin.
      - +10.0 before routing again
      - 0
      - 747 open nets
+
+Run p6
+------
+
+Run p6 took the partition again from the stitched placement with the fixes
+that p4 and p5 called for, and with the specification's SRAM power in
+sign-off.
+
+The SRAM clock pins now hang on the tree through a BUFx12 beside each pin,
+fed over repeaters every 40 um from the tap whose arrival, with the buffers
+and the wire, best matches the registers' mean. A first try that allowed only
+taps within 40 um and no repeaters clocked two banks 80 ps late, and hold
+repair at the tree stopped at its buffer limit (3,576 buffers). With the
+repeaters the nine SRAMs came within 21 ps of the mean::
+
+   [INFO FLW-0030] u_lane0.u_bank1.u_ram/clk by clkbuf_sram_1 on clknet_leaf_2_clk, 76.8 um away, 1 repeaters
+   [INFO FLW-0032] u_lane0.u_bank1.u_ram/clk at 229.1 ps, registers' mean 247.6 ps
+
+Hold was repaired with 10 ps of margin at the tree (1,723 buffers) and 25 ps
+at global routing (890 more), which left +24.4 ps after global routing and
++8.2 ps at FF after detailed routing. Global routing ended with no overflow,
+and detailed routing with no violation after 20 minutes on 4 threads.
+
+Sign-off passed every check that had something to judge but ``record``,
+whose figures were still those of p4::
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: power_mw=15.046 setup_slack_ns=0.033618 hold_slack_ns=0.008195
+
+The SRAMs now count with the specification's figures (12.5 mW for the nine),
+so power fell from 25.2 to 15.0 mW and the drop from 0.81% to 0.41%, within
+the partition's 0.5%. A sign-off run of p4's layout with the same figures had
+already passed IR, so the denser M5 strap over the profile SRAM was not
+needed.
+
+The project's slew check, on the flow's extraction of p6, still finds two of
+3,735 clock pins over 60 ps at SS::
+
+   clock_slew: FAIL, 2 of 3735 clock pins over 60.0 ps, worst 60.5 ps at clkbuf_0_clk/A
+     60.0  delaybuf_13_clk/A (buffers and inverters)
+
+Both sit on the ``clk`` port net, which the SDC drives from a BUFx2 through
+28 um of wire into the root buffer and the first of the builder's delay
+buffers. At FF the worst pin is 41.9 ps. The fix is a single root load at the
+port, in the next round of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - worst hold (ps)
+     - cells
+     - hold buffers
+   * - p6
+     - clock tree
+     - -0.5
+     - +4.6
+     - 17,483
+     - 1,723
+   * - p6
+     - global route
+     - +13.8
+     - +24.4
+     - 20,317
+     - 890
+   * - p6
+     - final, sign-off
+     - +33.6
+     - +8.2 (FF)
+     - 20,317
+     - n/a

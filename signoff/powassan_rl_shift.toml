@@ -1,8 +1,10 @@
-# Power and IR of the top in the top group's 2 ns shift slot
-# The window holds group 4's test clock edge and the falling half after it.
-# Each partition counts with the power of its own group's slot, taken from
-# the partition's shift-window run, although only one group switches in any
-# slot: the four partitions and the top at once bound every group's slot.
+# Power and IR of the top in shift
+# The window is the whole shift phase of the run, at the 2 ns test clock, and
+# each partition counts with its own shift run's average. The specification
+# judges one group's edge averaged over its 2 ns slot; no slot holds more than
+# the five groups' edges of a 10 ns cycle together, so checks/shift_ir.py
+# bounds the worst slot's drop by five times this run's. The bench runs its
+# function phases at 2 ns too, and the SRAMs draw their shift figure.
 include = ["signoff/powassan_rl.limits.toml", "signoff/powassan_rl.common.toml"]
 name = "powassan_rl_shift"
 
@@ -15,9 +17,9 @@ report = "build/signoff/rl_partition_shift/report.json"
 
 [power]
 mode = "shift"
-workload = "test=shift"
-from_ns = "group4_slot_start_ns"
-to_ns = "group4_slot_end_ns"
+workload = "test=shift +period_ns=2"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
 macro_mw.fakeram_256x64 = 0.1
 macro_mw.fakeram_32x46 = 0.1
 macro_mw.fakeregfile_128x64 = 0.1

@@ -11,6 +11,9 @@ ROW_HEIGHT = 0.270
 # Macro origins sit on the site grid across, and upward on both the row grid and the
 # M4 track grid upward, so that their M4 pins line up with the router's tracks.
 MACRO_GRID_Y = 2.16
+# A hardened block's M5 pins line up with the top's M5 tracks (0.048 um) only
+# where its origin does, so blocks sit on a grid of both pitches across.
+BLOCK_GRID_X = 0.432
 
 
 def dbu(value):

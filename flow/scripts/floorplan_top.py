@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(__file__))
 import openroad
 from openroad import Design, Tech
-from floorplan_common import (MACRO_GRID_Y, ROW_HEIGHT, SITE_WIDTH, cell_area, check_macros, find_macro,
+from floorplan_common import (BLOCK_GRID_X, MACRO_GRID_Y, ROW_HEIGHT, SITE_WIDTH, cell_area, check_macros, find_macro,
                               hold_channel, initialize, macro_box, microns, place_macro, place_pin_row,
                               port_bits, snap_down, snap_up, vt_share)
 
@@ -38,7 +38,13 @@ ram_height = microns(event_rams[0].getMaster().getHeight())
 # die
 # The partitions stand flush with the core's north edge and with each other's
 # channels, and the spine's height holds the event SRAMs and the west pins.
-width = snap_up(4 * partition_width + 3 * channel, 2 * SITE_WIDTH)
+# The partitions' origins round up onto the block grid, which widens the
+# west margin and each channel by less than 0.432 um (run t6 found three of the four clk pins off
+# the router's tracks).
+partition_x = [snap_up(margin, BLOCK_GRID_X)]
+for k in range(3):
+    partition_x.append(snap_up(partition_x[-1] + partition_width + channel, BLOCK_GRID_X))
+width = snap_up(partition_x[3] + partition_width - margin, 2 * SITE_WIDTH)
 height = snap_up(partition_height + spine, ROW_HEIGHT)
 die = (0, 0, width + 2 * margin, height + 2 * margin)
 core = (margin, margin, margin + width, margin + height)
@@ -46,8 +52,7 @@ initialize(design, die, core)
 
 # partitions
 partition_y = snap_down(core[3] - partition_height, MACRO_GRID_Y)
-for k, inst in enumerate(partitions):
-    x = snap_down(core[0] + k * (partition_width + channel), SITE_WIDTH)
+for x, inst in zip(partition_x, partitions):
     place_macro(inst, x, partition_y, "R0")
 
 # event SRAMs
