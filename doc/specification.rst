@@ -1315,3 +1315,13 @@ Beyond the testbench the following are run.
      - the testbench on RTL and netlists, coverage, mutants, equivalence, clock
        crossings, setup and hold at the slow and fast corners in all modes,
        port budgets, IR in func and shift, DRC and LVS
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``086d665``, the last change to ``rtl/``. The
+partition's routed run and the top's clock tree, routing and sign-off runs
+that followed called for changes to the flow and the constraints only. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, and goes through the same function checks and a new implementation run
+of both levels.

@@ -142,3 +142,47 @@ this table give each run's cause and fix.
      - n/a
      - n/a
      - `Grid-only IR estimates <grid_ir.rst>`__
+   * - p6
+     - rl_partition
+     - final, signed off
+     - +33.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 20,317
+     - 2,747
+     - `Partition back end <partition_backend.rst>`__
+   * - t4
+     - powassan_rl
+     - clock tree (scratch, stopped in hold repair)
+     - -35.8
+     - -8,706
+     - -14.7
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - `Top clock tree <top_clock_tree.rst>`__
+   * - t5
+     - powassan_rl
+     - clock tree (scratch)
+     - -26.2
+     - -75.0
+     - +0.4
+     - not run
+     - not run
+     - 25,605
+     - 3,703
+     - `Top clock tree <top_clock_tree.rst>`__
+   * - t6
+     - powassan_rl
+     - clock tree, global route stopped on overflow
+     - -10.7
+     - -31.3
+     - +7.4
+     - 979 (five rounds)
+     - not run
+     - 25,266
+     - 3,676
+     - `Top clock tree <top_clock_tree.rst>`__

@@ -145,7 +145,8 @@ at global routing (890 more), which left +24.4 ps after global routing and
 and detailed routing with no violation after 20 minutes on 4 threads.
 
 Sign-off passed every check that had something to judge but ``record``,
-whose figures were still those of p4::
+whose figures were still those of p4, and a second run with ``--record``
+ended ``SIGNOFF PASS rl_partition: 27 passed``::
 
    PASS  slack        54 of 54 items passed
    PASS  ir           2 of 2 items passed

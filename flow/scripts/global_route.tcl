@@ -10,6 +10,11 @@ set_dont_use $dont_use_cells
 # routing layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # route
 set congestion $::env(REPORTS_DIR)/5_1_congestion.rpt

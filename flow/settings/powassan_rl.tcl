@@ -61,5 +61,9 @@ set hold_margin 20
 
 # routing
 set routing_adjustment 0.25
+# The west-east traffic crosses the spine's centre beside the event SRAMs,
+# which block M1 to M4 there, and overflowed the horizontal layers (run t6:
+# 979 gcells after five rounds, 27 with these).
+set layer_adjustments {M4 0.1 M6 0.05}
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

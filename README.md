@@ -17,28 +17,31 @@ the spine, with the two event SRAMs in the centre.*
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed on their designed floorplans. The partition is routed to GDS with its
-hand-off views; its sign-off run passes 25 checks (DRC and LVS among them) and
-fails hold at FF on one endpoint and the IR drop at the profile SRAM. The
-top has a clock tree that misses port setup and is not routed yet. Every miss
-is listed below and in `signoff/pending`.
+hand-off views and signs off (SIGNOFF PASS, run p6) in function, shift and
+capture, with power and IR for the attack workload and for the shift phase.
+Its own clock slew check still finds two pins 0.5 ps over the limit. The top has a clock tree within 11 ps of
+setup and is held at global routing, which overflows in the spine's centre.
+Every miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition signed-off setup slack +39 ps (extracted); top +1.3 ps placed, ideal clocks | p4 at 619ea4b, t2 at 536231a |
-| hold, slow and fast corners | no violation | partition -5.9 ps at FF on one endpoint, +27 ps at SS; top not measured | p4 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition signed-off setup slack +33.6 ps (extracted); top -10.7 ps after its clock tree (placement estimate) | p6 at d96b715, t6 at 149602d |
+| hold, slow and fast corners | no violation | partition +8.2 ps at FF, +47.6 ps at SS (signed off); top +7.4 ps after its tree | p6, t6 |
 | throughput | 2,380.8 Mpps | 2,380.95 Mpps (testbench run `attack`) | f1 at 222531b |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | 14.4% (partition 17.0%, top 6.6%) | p2, t2 |
-| partition utilization, aspect | 52%, at most 1.3:1 | 53.2% after routing, 1.25:1 | p4 |
-| channels between partitions | at most 10 um | 8.64 um | t2 |
+| SLVT share | at most 25% of cells | partition 11.6% after routing, top 9.6% after its tree | p6, t6 |
+| partition utilization, aspect | 52%, at most 1.3:1 | 54.3% after routing (hold buffers included), 1.25:1 | p6 |
+| channels between partitions | at most 10 um | 8.75 um | t6 |
 | scan chains | at most 256 flops, inside one group | 88 chains, longest 185, shift simulation passes on the placed netlists | p2, t2 |
-| IR drop, partition | 0.5% (its share of 2.4%) | 0.81% signed off (at the profile SRAM; next worst 0.34%) | p4 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.41% signed off (15.0 mW, SRAMs at the specification's figures) | p6 |
+| IR drop, partition, shift slot | 0.5% | 0.056% over the shift phase, at most 0.28% in a 2 ns slot (five times the phase) | p6 |
 | IR drop, top | 1.9% | 1.57% grid-only estimate | g1 |
-| DRC and LVS, partition | clean | clean (no marker beyond a stock block's) | p4 |
-| size | about 21,000 a partition, 17,000 top | 17,957 placed cells a partition, 20,149 top before its tree | p4, t2 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition FAIL (hold, ir); top not run | p4 |
+| clock slew, partition | 60 ps | 60.5 ps at SS on two pins of the clock port net, 41.9 ps at FF | p6 |
+| DRC and LVS, partition | clean | clean (no marker beyond a stock block's) | p6 |
+| size | about 21,000 a partition, 17,000 top | 20,317 placed cells a partition (2,613 of them hold buffers), 25,266 top after its tree | p6, t6 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (27 checks, the shift-slot IR by the own check); top not run | p6 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -50,7 +53,10 @@ The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD with its Python, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
 pytest and docutils. The ASAP7 platform is read in place from
-`$FLOW_HOME/platforms/asap7`.
+`$FLOW_HOME/platforms/asap7`. Where `signoff` can't judge an item for this
+design, the item stays open with a reason that starts with `tool:` and an own
+check stands in: at present the IR drop in a 2 ns shift slot
+(`checks/shift_ir.py`).
 
 ## Use
 
@@ -58,13 +64,13 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 
 | target | what it does |
 |---|---|
-| `make ci` | model tests, document parse, four-state check, chain checker on bad maps, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the floorplan and scan target check (and that check failing on a bad floorplan), `signoff run --early` at both levels |
+| `make ci` | model tests, document parse, four-state check, the testbench's scan enable rule and the shift-slot IR check on bad inputs, chain checker on bad maps, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with the floorplan and scan target check (and that check failing on a bad floorplan), `signoff run --early` at both levels |
 | `make bench` | the testbench on the RTL, outside sign-off |
 | `make model-test` | the Python reference model's own tests |
 | `make powassan_rl-place` | both levels from RTL through detailed placement |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS, with its LEF and Liberty views |
-| `make signoff` | every level to GDS, `signoff run` at each level, then the own checks (chains, shift simulation, targets, clock slew, flat timing); it takes hours and does not complete until the top routes |
+| `make signoff` | every level to GDS, `signoff run` at each level and its shift-phase power and IR configuration, then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, shift-slot IR); it takes hours and does not complete until the top routes |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels in `build/views/` |
 | `make shift-sim`, `check-targets`, `flat-timing`, `clock-slew` | the project's own checks on the latest databases |
 
@@ -91,26 +97,27 @@ reruns only when the content of its inputs changes.
 
 Each stands in `signoff/pending` with its figure.
 
-- Partition hold at FF: -5.9 ps on one SRAM write-data input after routing.
-  A post-route hold round broke 747 nets in the incremental route, so the next
-  run raises the hold margin at global routing.
-- Partition IR drop: 0.81% at the profile SRAM against 0.5%. Its supply bars
-  reach the grid only through thin M5 straps, so the next floorplan adds
-  straps over it. The SRAM power in this figure is the Liberty's (22.8 mW for
-  nine SRAMs), above the specification's 12.5 mW for IR, so the figure is
-  pessimistic until the specification's SRAM power is applied.
-- Partition clock slew at SS: 14 SRAM clock-buffer pins over 60 ps (89 ps
-  worst), measured by `checks/clock_slew.tcl`; sign-off's own clock check at
-  TT passes.
-- Top: the clock tree misses port setup by 142 ps because the test clock
-  select registers took a delay chain; routing, GDS, sign-off, the flat timing
-  and the shift simulation on final netlists follow once it is fixed.
-- The flow SDCs bound `scan_en` and `test_mode` to 4,480 ps rather than one
-  test clock period, on the rule that the test program changes them with the
-  test clock stopped for two cycles. No testbench assertion checks that rule
-  yet (the testbench changes them at a falling edge with the clock running),
-  so the bound stands as an open exception.
-- Mutants at the top: 27 of 30 are caught; the three survivors are listed
-  with their reasons in `runs/function_checks.rst` (run f1).
-- RTL freeze is not declared yet: the top's back end may still call for RTL
-  changes.
+- Top: global routing overflows on the horizontal layers (979 gcells after
+  five rounds, at most 3 over) in the spine's centre, between x = 260 and
+  320 um, where the west-east traffic passes beside the event SRAMs and the
+  ring's logic. The top is not routed, so its GDS, sign-off, flat timing and
+  shift simulation on final netlists are still open.
+- Partition clock slew at SS: two pins of the `clk` port net at 60.5 and
+  60.0 ps against 60 ps. The SDC drives the port from a BUFx2, which feeds two
+  BUFx12 inputs over 28 um. The next partition round gives the port one load.
+- Shift-slot IR: `signoff` averages power over whole clock cycles, and a
+  group's clock in shift pulses every 10 ns, so it can't judge the 2 ns slot.
+  `checks/shift_ir.py` bounds the slot by five times the shift phase's drop.
+- Mutants at the top: 27 of 30 are caught; the survivors (group gate 3's
+  enable stuck at 1, `!test_mode` stuck at 1 in the group enables, the event
+  SRAM's write clock inverted) change only shift-mode clocking or move a
+  write by half a cycle, which the RTL testbench can't see without scan
+  chains. They are listed in `runs/function_checks.rst` (run f1).
+- The `rl_clock_mux` select (`test_mode`) changes while `pclk` runs when the
+  tester enters or leaves test mode, so the APB clock can glitch there. The
+  scan enable rule covers `clk` only.
+- The SEC-DED position table is written out twice (encoder and decoder).
+  The RTL is frozen, so it stays until an RTL change is called for.
+
+RTL freeze is declared at commit `086d665` (see the specification, section
+"RTL freeze").
