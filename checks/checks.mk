@@ -24,10 +24,15 @@ $(CHECKS_BUILD)/%.v: $(BUILD_ROOT)/%/$(CHECK_DB).odb
 shift-sim: $(NETLISTS) powassan_rl-scan
 	python3 checks/shift_sim.py $(SHIFT_ARGS) --work $(CHECKS_BUILD)/shift_sim
 
+# A broken chain, and group 3's clock gate held open (as by a stuck enable),
+# must each fail the shift simulation.
 shift-sim-catches: $(NETLISTS) powassan_rl-scan
 	@if python3 checks/shift_sim.py $(SHIFT_ARGS) --work $(CHECKS_BUILD)/shift_broken --break-chain 70; then \
 	  echo "the shift simulation passed a broken chain"; exit 1; fi
 	@echo "the shift simulation catches a broken chain"
+	@if python3 checks/shift_sim.py $(SHIFT_ARGS) --work $(CHECKS_BUILD)/shift_open_gate --open-gate 3; then \
+	  echo "the shift simulation passed an open group gate"; exit 1; fi
+	@echo "the shift simulation catches an open group gate"
 
 check-targets: powassan_rl-scan
 	$(OPENROAD_PYTHON) checks/targets.py $(BUILD_ROOT)/rl_partition/$(CHECK_DB).odb $(BUILD_ROOT)/powassan_rl/$(CHECK_DB).odb $(TOP_CHAIN_MAP)

@@ -22,6 +22,8 @@ parser.add_argument("--work", default=os.path.join(ROOT, "build/checks/shift_sim
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                     help="reconnect the SI of the middle flop of CHAIN to its predecessor's input")
+parser.add_argument("--open-gate", type=int, metavar="GROUP",
+                    help="tie the enable of GROUP's clock gate high, as a gate stuck open")
 arguments = parser.parse_args()
 os.makedirs(arguments.work, exist_ok=True)
 
@@ -64,6 +66,16 @@ def break_chain(netlists, row):
           + (" in every partition" if target == "partition" else ""))
 
 
+def open_gate(netlists, group):
+    text = netlists["top"]
+    match = instance_pins(text, f"u_test_clocks.u_group_gate{group}.u_cell")
+    pins, count = re.subn(r"\.ENA\([^)]*\)", ".ENA(1'b1)", match.group(1))
+    if count != 1:
+        sys.exit(f"shift: no ENA pin on group gate {group}")
+    netlists["top"] = text[:match.start(1)] + pins + text[match.end(1):]
+    print(f"shift: group gate {group} held open")
+
+
 netlists = {}
 for kind, path in (("top", arguments.top), ("partition", arguments.partition)):
     if path is not None:
@@ -71,6 +83,8 @@ for kind, path in (("top", arguments.top), ("partition", arguments.partition)):
             netlists[kind] = re.sub(r"_ASAP7_75t_(?:L|SL)\b", "_ASAP7_75t_R", netlist.read())
 if arguments.break_chain is not None:
     break_chain(netlists, next(row for row in chains if int(row["chain"]) == arguments.break_chain))
+if arguments.open_gate is not None:
+    open_gate(netlists, arguments.open_gate)
 sources = []
 for kind, text in netlists.items():
     copy = os.path.join(arguments.work, f"{kind}.v")

@@ -240,7 +240,7 @@ views: $(addsuffix -views,$(LEVELS))
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff
 SIGNOFF_CORES ?= 8
-FINAL_CHECKS := check-chains shift-sim check-targets clock-slew flat-timing shift-ir
+FINAL_CHECKS := check-chains shift-sim shift-sim-catches check-targets clock-slew flat-timing shift-ir
 # The flat timing check takes each level's slow.spef and fast.spef from one folder.
 FLAT_PARASITICS_DIR := $(BUILD_ROOT)/checks/parasitics
 

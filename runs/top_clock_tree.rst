@@ -41,3 +41,85 @@ The next step is to take their clock pins off the net while the tree is
 built and hang them on the root beside the gates, as the partition does with
 its SRAMs, and to judge the ports again. The top was not routed in this
 round.
+
+Runs t4 to t6
+-------------
+
+Run t4 (scratch, on t2's placement) took the select registers and the event
+SRAMs' clock pins off the net while the tree was built, and hung them back
+afterwards, the registers beside the group gates and the SRAMs through a
+buffer of their own at the registers' arrival. The delay chain was gone, yet
+port setup still missed by 205 ps after repair, and the reference register
+of the port budgets was again a select register::
+
+   -290.6  u_egress.gen_lane[4].u_fifo.out_pass -> verdict_pass[4]
+           (required against u_test_clocks.group_select[0]/CLK at 274 ps, SS)
+
+The function constraints hold ``test_mode`` at 0, which makes the group
+gates' enables constant. OpenSTA then passes no clock edge through the gates
+on a propagated tree, so when the port delays were set only the select
+registers were clocked, and ``at_mean_arrival`` chose one of them. The flow
+constraints unset the case analysis afterwards, but the reference pin was
+already fixed. The function SDC now leaves both test pins free when the flow
+constraints read it, before the port delays are set, and the mean arrival
+then comes from the top's 4,099 registers (515 ps at SS). The project's own
+flat timing and slew checks read the top the same way, for the same reason.
+
+Hold repair in t4 stopped at the stock limit of 20% of the instances (5,419
+buffers). About 650 of the violations were scan hops between the top's gated
+branches, which the tree balances only coarsely. The top's repair at the
+tree may now add up to 40%.
+
+Run t5 (scratch, on a new placement with these constraints) met hold with
+4,020 buffers and missed setup by 26 ps on the ``verdict_ready`` inputs to the
+egress FIFO pointers. Run t6 repeated it in the flow after the partitions were
+moved onto the top's M5 track grid (the first attempt stopped in pin access:
+three of the four partitions' ``clk`` pins were half a track off), with the
+views of partition run p6::
+
+   wns           -10.7 ps
+   worst hold    7.4 ps
+   -10.7     6  verdict_ready[4] -> u_egress.gen_lane[4].u_fifo.write_pointer[3]$_DFFE_PP_/D
+
+Global routing of t6 overflowed on the horizontal layers and was stopped
+after 30 of its 100 extra rounds. A probe with five rounds put the overflow
+in the spine's centre, between x = 260 and 320 um, where the west-east
+traffic passes beside the event SRAMs (which block M1 to M4) and the ring's
+logic::
+
+   M2   3 /  0 / 150
+   M4   3 /  0 / 508
+   M6   3 /  0 / 321
+   Total 9 /  0 / 979
+
+With M4 and M6 holding back 0.1 and 0.05 of their tracks instead of 0.25,
+five rounds left 27 gcells over, and the top's global route now uses those
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - worst hold (ps)
+     - hold buffers
+     - note
+   * - t4
+     - clock tree, scratch
+     - -35.8
+     - -14.7
+     - 5,419 (limit)
+     - reference register was a select register
+   * - t5
+     - clock tree, scratch
+     - -26.2
+     - +0.4
+     - 4,020
+     - test pins free before the port delays
+   * - t6
+     - clock tree
+     - -10.7
+     - +7.4
+     - 3,661
+     - partitions on the M5 track grid; global route overflowed

@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(__file__))
 import openroad
 from openroad import Design, Tech
-from floorplan_common import (BLOCK_GRID_X, MACRO_GRID_Y, ROW_HEIGHT, SITE_WIDTH, cell_area, check_macros, find_macro,
+from floorplan_common import (BLOCK_GRID_X, MACRO_GRID_Y, ROW_HEIGHT, SITE_WIDTH, cell_area, check_macros, dbu, find_macro,
                               hold_channel, initialize, macro_box, microns, place_macro, place_pin_row,
                               port_bits, snap_down, snap_up, vt_share)
 
@@ -151,6 +151,29 @@ top_chains = chain_pins(4 * partition_chains, chains)
 centre_pins = top_chains[:len(top_chains) // 2] + controls + top_chains[len(top_chains) // 2:]
 place_pin_row(block, centre_pins, "M5", "south", macro_box(partitions[1])[0] + halves[1][1] + 0.5,
               macro_box(partitions[2])[0] + halves[0][0] - 0.5)
+
+# egress registers
+# Each lane's verdict FIFO registers stand fixed at the east edge beside the
+# lane's verdict pins. Both of the FIFO's port paths have only 392 ps, and the
+# placer pulled the FIFOs 180 um in towards the partitions that feed them,
+# which left the ready inputs 65 ps short at global routing (run t7). The
+# partitions' verdicts travel that far instead, within their 784 ps.
+egress_columns_um = 2.16
+egress_rows = 6
+for lane in range(lanes):
+    pins = [block.findBTerm(f"{name}[{lane}]") for name in verdict]
+    centre_y = sum(microns(pin.getBBox().yMin() + pin.getBBox().yMax()) / 2 for pin in pins) / len(pins)
+    first_row = round((centre_y - core[1]) / ROW_HEIGHT) - egress_rows // 2
+    registers = sorted((inst for inst in block.getInsts()
+                        if inst.getName().replace("\\", "").startswith(f"u_egress.gen_lane[{lane}].")), key=lambda inst: inst.getName())
+    if not registers:
+        sys.exit(f"floorplan: no egress registers of lane {lane}")
+    for index, inst in enumerate(registers):
+        row = first_row + index % egress_rows
+        x = snap_down(core[2] - 1.0 - (index // egress_rows + 1) * egress_columns_um, SITE_WIDTH)
+        inst.setOrient("R0" if row % 2 == 0 else "MX")
+        inst.setLocation(dbu(x), dbu(core[1] + row * ROW_HEIGHT))
+        inst.setPlacementStatus("FIRM")
 
 # summary
 standard_area, macro_area = cell_area(block)
