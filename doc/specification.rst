@@ -1034,7 +1034,9 @@ Top
 
 The top is about 640 x 166 um. The four partitions stand in a row at the north
 with channels of at most 10 um, which takes 4 x 150 + 3 x 10 = 630 um of the
-width. The spine below them is about 48 um high, set by the event SRAMs (33.6
+width. Their origins sit on a 0.432 um grid, a multiple of both the site
+width and the M5 track pitch, so that the partitions' M5 pins fall on the
+top's tracks, and the channels come out at 8.75 um. The spine below them is about 48 um high, set by the event SRAMs (33.6
 um high) and by the descriptor pins on the west edge. Those are 392 pins on M4
 and M6 along the 48 um of the spine, one pin per 245 nm on each layer, or about
 five M4 tracks. Verdict pins are on the east edge. The APB pins, with ``pclk``
@@ -1135,7 +1137,9 @@ The verdict output path has 1,120 - 728 - 34 = 358 ps from the clock for
 clock-to-output, buffer and wire, after the 728 ps output delay and the 34 ps
 setup uncertainty. The verdict output registers therefore stand at the east
 edge, and ``verdict_ready`` drives only the enables of the output registers and
-the FIFO. A verdict from the west partition needs a full cycle to cross about
+the FIFO. The floorplan fixes each lane's FIFO registers there, beside the
+lane's verdict pins, since the placer otherwise pulls them towards the
+partitions that feed them. A verdict from the west partition needs a full cycle to cross about
 560 um of spine to the egress register.
 
 The descriptor input path has 1,120 - 504 - 34 = 582 ps from the port to the
