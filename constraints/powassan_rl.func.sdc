@@ -78,6 +78,14 @@ set_output_delay {*}$core -max 728 [get_ports {verdict_valid[*] verdict_pass[*]}
 set_output_delay {*}$core -min 0 [get_ports {verdict_valid[*] verdict_pass[*]}]
 
 # APB, north edge
+# Scan inputs into the APB domain
+# The event ring's read-side flops take scan_in on pclk, whose bound to the
+# core clock ignores clock latency, while the port's input delay counts from a
+# core register at about 650 ps. In function mode scan_en is low and these
+# flops never load scan_in; they shift on group 4's clock through the APB
+# clock mux, which the shift and capture constraints time.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
+
 set apb [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]

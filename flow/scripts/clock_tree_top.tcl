@@ -37,31 +37,34 @@ utl::info FLW 35 "[llength $select_clock_pins] select registers and [llength $sr
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none
 
-# select registers onto their group gates' clock nets
-# Register k drives gate k's enable, so it takes the clock of that gate's pin.
-foreach iterm $select_clock_pins {
-  set name [[$iterm getInst] getName]
-  if {![regexp {group_select\\?\[(\d+)\\?\]} $name -> index]} {
-    utl::error FLW 37 "no group index in $name"
-  }
-  set gate ""
-  foreach inst [$block getInsts] {
-    if {[string match $group_gates [$inst getName]] && [string match *gate$index* [$inst getName]]
-        && [string match ICG* [[$inst getMaster] getName]]} {
-      set gate $inst
-    }
-  }
-  if {$gate eq ""} {
-    utl::error FLW 38 "no clock gate for $name"
-  }
-  set net [[$gate findITerm CLK] getNet]
-  $iterm connect $net
-  utl::info FLW 36 "$name/CLK on [$net getName], beside [$gate getName]"
-}
-
-# SRAM clock pins onto the trees, at their registers' arrival
+# select registers onto the latest group gate clock net
+# Register k drives gate k's enable, which the gate's latch must not see change
+# before its clock edge, so no register may be clocked ahead of its gate. The
+# partitions' gates come about 170 ps after group 4's at FF, and with each
+# register on its own gate's net the rotation from register 4 to register 0
+# missed hold by 200 ps, more than repair would add (run t8). All five take
+# the latest of the gates' nets instead.
 set ::clock_tree_built 1
 read_sdc constraints/$level.flow.sdc
+estimate_parasitics -placement
+set latest ""
+set latest_arrival -inf
+foreach inst [$block getInsts] {
+  if {![string match $group_gates [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {$arrival > $latest_arrival} {
+    set latest_arrival $arrival
+    set latest $inst
+  }
+}
+set latest_net [[$latest findITerm CLK] getNet]
+foreach iterm $select_clock_pins {
+  $iterm connect $latest_net
+}
+utl::info FLW 36 [format "%d select registers on %s, beside %s at %.1f ps" [llength $select_clock_pins] \
+  [$latest_net getName] [$latest getName] $latest_arrival]
+
+# SRAM clock pins onto the trees, at their registers' arrival
 estimate_parasitics -placement
 set targets [attach_macro_clocks $sram_clock_pins $macros $sram_clock_buffer $sram_clock_reach \
   $sram_buffer_delay $clock_wire_delay]
