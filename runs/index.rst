@@ -186,3 +186,14 @@ this table give each run's cause and fix.
      - 25,266
      - 3,676
      - `Top clock tree <top_clock_tree.rst>`__
+   * - p7
+     - rl_partition
+     - final (not kept: clock slew worse)
+     - +26.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 20,573
+     - n/a
+     - `Partition back end <partition_backend.rst>`__

@@ -197,3 +197,21 @@ port, in the next round of the partition.
      - +8.2 (FF)
      - 20,317
      - n/a
+
+Run p7 (not kept)
+-----------------
+
+Run p7 tried to clear p6's two slew misses on the ``clk`` port net with a
+BUFx12 beside the pin as the port's only load. Timing held (setup +26.7 ps,
+hold +14.6 ps in the flow's report), but the tree builder then placed the
+roots of the gated subtrees farther from their ICGx1 gates, whose outputs
+are weak::
+
+   clock_slew: FAIL, 18 of 3735 clock pins over 60.0 ps, worst 75.3 ps at clkbuf_0__12608_/A
+     75.2  _24943_/GCLK (clock gates)
+
+The partition went back to p6's scripts and layout, which sign off, and the
+two pins of p6 stay a listed miss. Both runs point at the same weakness: the
+synthesized clock gates are ICGx1, and the slew at the gated subtrees' roots
+depends on where the builder puts them. A stronger gate cell there is the fix
+for the next round.
