@@ -19,28 +19,30 @@ the spine, with the two event SRAMs in the centre.*
 placed on their designed floorplans. The partition is routed to GDS with its
 hand-off views and signs off (SIGNOFF PASS, run p6) in function, shift and
 capture, with power and IR for the attack workload and for the shift phase.
-Its own clock slew check still finds two pins 0.5 ps over the limit. The top has a clock tree within 11 ps of
-setup and is held at global routing, which overflows in the spine's centre.
-Every miss is listed below and in `signoff/pending`.
+Its own clock slew check still finds two pins 0.5 ps over the limit. The top (run t9) is placed with its egress
+registers at the east edge and has its clock tree, with setup met (+2.8 ps)
+and hold repair continuing at global routing, which now routes without
+overflow. It is not yet routed in detail or signed off. Every miss is listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition signed-off setup slack +33.6 ps (extracted); top -10.7 ps after its clock tree (placement estimate) | p6 at d96b715, t6 at 149602d |
-| hold, slow and fast corners | no violation | partition +8.2 ps at FF, +47.6 ps at SS (signed off); top +7.4 ps after its tree | p6, t6 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition signed-off setup slack +33.6 ps (extracted); top +2.8 ps after its clock tree (placement estimate) | p6 at d96b715, t9 at 98564ed |
+| hold, slow and fast corners | no violation | partition +8.2 ps at FF, +47.6 ps at SS (signed off); top -33.2 ps after its tree, before the hold repair at global routing | p6, t9 |
 | throughput | 2,380.8 Mpps | 2,380.95 Mpps (testbench run `attack`) | f1 at 222531b |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | partition 11.6% after routing, top 9.6% after its tree | p6, t6 |
+| SLVT share | at most 25% of cells | partition 11.6% after routing, top 9.3% after its tree | p6, t9 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 54.3% after routing (hold buffers included), 1.25:1 | p6 |
-| channels between partitions | at most 10 um | 8.75 um | t6 |
+| channels between partitions | at most 10 um | 8.75 um | t9 |
 | scan chains | at most 256 flops, inside one group | 88 chains, longest 185, shift simulation passes on the placed netlists | p2, t2 |
 | IR drop, partition, function | 0.5% (its share of 2.4%) | 0.41% signed off (15.0 mW, SRAMs at the specification's figures) | p6 |
 | IR drop, partition, shift slot | 0.5% | 0.056% over the shift phase, at most 0.28% in a 2 ns slot (five times the phase) | p6 |
 | IR drop, top | 1.9% | 1.57% grid-only estimate | g1 |
 | clock slew, partition | 60 ps | 60.5 ps at SS on two pins of the clock port net, 41.9 ps at FF | p6 |
 | DRC and LVS, partition | clean | clean (no marker beyond a stock block's) | p6 |
-| size | about 21,000 a partition, 17,000 top | 20,317 placed cells a partition (2,613 of them hold buffers), 25,266 top after its tree | p6, t6 |
+| size | about 21,000 a partition, 17,000 top | 20,317 placed cells a partition (2,613 of them hold buffers), 25,100 top after its tree | p6, t9 |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (27 checks, the shift-slot IR by the own check); top not run | p6 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
@@ -97,14 +99,16 @@ reruns only when the content of its inputs changes.
 
 Each stands in `signoff/pending` with its figure.
 
-- Top: global routing overflows on the horizontal layers (979 gcells after
-  five rounds, at most 3 over) in the spine's centre, between x = 260 and
-  320 um, where the west-east traffic passes beside the event SRAMs and the
-  ring's logic. The top is not routed, so its GDS, sign-off, flat timing and
-  shift simulation on final netlists are still open.
+- Top: routing, GDS, sign-off, flat timing and the shift simulation on
+  final netlists. Global routing overflowed in the spine's centre (run t6)
+  until M4 and M6 kept more of their tracks, and the verdict FIFOs missed
+  their port budgets by 65 ps until their registers were fixed at the east
+  edge (runs t7 and t8).
 - Partition clock slew at SS: two pins of the `clk` port net at 60.5 and
   60.0 ps against 60 ps. The SDC drives the port from a BUFx2, which feeds two
-  BUFx12 inputs over 28 um. The next partition round gives the port one load.
+  BUFx12 inputs over 28 um. A buffer at the port (run p7) moved the gated
+  subtrees' roots away from their ICGx1 gates and left 18 pins over (75 ps),
+  so p6 stands and the fix is a stronger gate cell at those roots.
 - Shift-slot IR: `signoff` averages power over whole clock cycles, and a
   group's clock in shift pulses every 10 ns, so it can't judge the 2 ns slot.
   `checks/shift_ir.py` bounds the slot by five times the shift phase's drop.
