@@ -197,3 +197,36 @@ this table give each run's cause and fix.
      - 20,573
      - n/a
      - `Partition back end <partition_backend.rst>`__
+   * - t7
+     - powassan_rl
+     - global route (scratch, from t6's tree)
+     - -64.7
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - `Top clock tree <top_clock_tree.rst>`__
+   * - t8
+     - powassan_rl
+     - clock tree
+     - -25.5
+     - -266.5
+     - -77.2
+     - not run
+     - not run
+     - 25,482
+     - 3,619
+     - `Top clock tree <top_clock_tree.rst>`__
+   * - t9
+     - powassan_rl
+     - clock tree
+     - +2.8
+     - 0
+     - -33.2
+     - not run
+     - not run
+     - 25,100
+     - 3,592
+     - `Top clock tree <top_clock_tree.rst>`__

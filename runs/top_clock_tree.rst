@@ -123,3 +123,37 @@ figures.
      - +7.4
      - 3,661
      - partitions on the M5 track grid; global route overflowed
+
+Runs t7 to t9
+-------------
+
+Run t7 (scratch) took t6's tree through global routing with the new layer
+figures. It routed without overflow, but setup repair stopped at -64.7 ps on
+the ``verdict_ready`` inputs to the egress FIFO pointers. The FIFOs sat about
+180 um in from the east edge, where the placer had pulled them towards the
+partitions that feed them, and both of their port paths have only 392 ps.
+The floorplan now fixes each lane's egress registers at the east edge beside
+its verdict pins, as the specification places them. The placed slack rose
+from +3.0 to +50.6 ps.
+
+Run t8 built the tree on that placement and missed hold by 200 ps from group
+select register 4 to register 0. Each select register sat on its own gate's
+clock net, and group 4's gate is clocked about 170 ps ahead of the
+partitions' gates at FF, so the rotation crossed that skew and hold repair
+gave up after a few buffers. No select register may be clocked ahead of the
+gate that it enables, so all five now take the latest gate's net. Run t8
+also failed setup from ``scan_in`` into the event ring's read-side flops: the
+bound between the core and APB clocks ignores clock latency, while the port's
+input delay counts from a core register at about 650 ps. Those flops never
+load ``scan_in`` in function mode, and the function constraints now say so.
+
+Run t9 repeated the flow with both fixes::
+
+   wns           2.8 ps
+   worst hold    -33.2 ps
+   [INFO FLW-0036] 5 select registers on delaynet_67_clk, beside u_test_clocks.u_group_gate2.u_cell at 297.9 ps
+
+The first hold repair at the tree stopped early (RSZ-0064) with scan hops
+between the lane counters' gated branches at -33 ps. A second call of the
+same repair on a copy of the database took hold to +8.4 ps, so the repair at
+global routing, with its 20 ps margin, is left to finish the job.
