@@ -215,3 +215,10 @@ two pins of p6 stay a listed miss. Both runs point at the same weakness: the
 synthesized clock gates are ICGx1, and the slew at the gated subtrees' roots
 depends on where the builder puts them. A stronger gate cell there is the fix
 for the next round.
+
+.. figure:: partition_final.png
+
+   The partition after routing and fill (run p6): lane 0 (blue) and lane 1
+   (red) between their bank SRAMs, the profile SRAM at the centre, other cells
+   grey. Written by ``flow/scripts/picture_boxes.py`` and
+   ``flow/scripts/picture.py`` from ``6_final.odb``.
