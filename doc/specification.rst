@@ -1324,8 +1324,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``086d665``, the last change to ``rtl/``. The
-partition's routed run and the top's clock tree, routing and sign-off runs
-that followed called for changes to the flow and the constraints only. A
+partition's routed and signed-off runs and the top's clock tree and routing
+runs that followed called for changes to the flow and the constraints only. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, and goes through the same function checks and a new implementation run
 of both levels.
