@@ -82,9 +82,10 @@ set_output_delay {*}$core -min 0 [get_ports {verdict_valid[*] verdict_pass[*]}]
 # The event ring's read-side flops take scan_in on pclk, whose bound to the
 # core clock ignores clock latency, while the port's input delay counts from a
 # core register at about 650 ps. In function mode scan_en is low and these
-# flops never load scan_in; they shift on group 4's clock through the APB
-# clock mux, which the shift and capture constraints time.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
+# flops never load scan_in, so the bound is two core cycles, which leaves the
+# crossing constrained; they shift on group 4's clock through the APB clock
+# mux, which the shift and capture constraints time.
+set_max_delay -ignore_clock_latency 2240 -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
 
 set apb [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

@@ -65,8 +65,9 @@ foreach group {0 1 2 3 4} {
 }
 
 # other ports, 40% of the test clock
-# The tester drives rst_n and presetn directly in test mode, so they are
-# ordinary clocked inputs here.
+# The tester drives rst_n and presetn directly in test mode and holds both
+# deasserted through the shift phase, resetting only in capture, so their
+# paths are not timed here (the capture constraints time them).
 set tester [at_mean_arrival test_clk]
 set inputs [get_ports {rst_n presetn test_mode scan_en desc_valid[*] desc_hash[*] desc_length[*] desc_class[*] desc_arrival[*] verdict_ready[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set outputs [get_ports {desc_ready[*] desc_time_now[*] verdict_valid[*] verdict_pass[*] apb_prdata[*] apb_pready apb_pslverr apb_irq}]
@@ -74,3 +75,4 @@ set_input_delay {*}$tester -max 800 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 set_output_delay {*}$tester -max 800 $outputs
 set_output_delay {*}$tester -min 0 $outputs
+set_false_path -from [get_ports {rst_n presetn}]

@@ -883,7 +883,9 @@ it is treated as a static signal and is not timed at the test clock, and
 ``test_mode`` is treated the same way. The paths from both ports are bounded to
 four core cycles (4.48 ns) and have no hold check, which holds only under this
 rule. The testbench stops ``clk`` low around each change and fails any run that
-breaks the rule.
+breaks the rule. The tester also holds ``rst_n`` and ``presetn`` deasserted
+through the shift phase and resets only in capture, so the shift constraints
+do not time them.
 
 Resets
 ------

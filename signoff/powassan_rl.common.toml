@@ -49,3 +49,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after synthesis and stitched after placement; scan_out is tied low in the RTL"
+
+# APB addresses are byte addresses of word registers (interface, APB port)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are words, so address bits 1:0 are ignored"
+
+# Crossings between clk and pclk (specification, sections Events and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "defaults_restored", "u_apb_handshake.acknowledge", "u_apb_handshake.request", "u_event_ring.read_gray", "u_event_ring.u_write_pointer_sync.async_in"]
+reason = "status bits, the request and acknowledge of the APB handshake and the event ring's Gray pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage"]
+reason = "asserted asynchronously and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_apb_reset_sync.stage[1]", "u_core_reset_sync.stage[1]"]
+reason = "each side sees the other side's reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["profile_word"]
+to = ["prof_wr_data"]
+reason = "profile write data held on the APB side and taken by the core side only after the handshake's request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_response"]
+to = ["apb_prdata"]
+reason = "core read data held until the handshake's acknowledge has crossed back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["target_request", "u_core_regs.request_write"]
+reason = "request fields held from the APB access until the handshake's acknowledge returns"

@@ -11,6 +11,4 @@ report = "build/signoff/rl_partition/report.json"
 # Power and IR for the attack workload, with the SRAMs at their function figures
 [power]
 workload = "test=attack"
-macro_mw.fakeram_256x64 = 1.5
-macro_mw.fakeram_32x46 = 0.5
 macro_mw.fakeregfile_128x64 = 1.0

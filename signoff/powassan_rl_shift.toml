@@ -20,6 +20,4 @@ mode = "shift"
 workload = "test=shift +period_ns=2"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-macro_mw.fakeram_256x64 = 0.1
-macro_mw.fakeram_32x46 = 0.1
 macro_mw.fakeregfile_128x64 = 0.1

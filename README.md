@@ -10,10 +10,12 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level after placement, run t2](runs/top_place.png)
+![Top level after routing, run t9](runs/top_final.png)
 
-*Top level after detailed placement (run t2): the four partitions (grey) above
-the spine, with the two event SRAMs in the centre.*
+*Top level after routing and fill (run t9): the four partitions (grey) above
+the spine, the event SRAMs at its centre with the event ring (purple), the
+lane counters (olive), the APB block and the egress registers fixed at the
+east edge (cyan).*
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed on their designed floorplans. The partition is routed to GDS with its
