@@ -230,3 +230,14 @@ this table give each run's cause and fix.
      - 25,100
      - 3,592
      - `Top clock tree <top_clock_tree.rst>`__
+   * - t9
+     - powassan_rl
+     - final, sign-off run
+     - -36.2
+     - -414.5
+     - -9.5 (FF)
+     - 0
+     - 0
+     - 29,185
+     - n/a
+     - `Top back end <top_backend.rst>`__

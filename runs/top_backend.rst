@@ -1,0 +1,84 @@
+Top back end (run t9)
+=====================
+
+Run t9 took ``powassan_rl`` from the placement with the egress registers at
+the east edge through its clock tree, global and detailed routing, fill and
+GDS, with the views of partition run p6, at commit ``98564ed``. It is the
+first top that routes to GDS. Global routing ended with no overflow and
+391 mm of wire, and detailed routing with no violation after 41 minutes on 4
+threads. The layout is in ``top_final.png``.
+
+Timing
+------
+
+The flow's own report after extraction, with both corners in one session::
+
+   wns           -35.3 ps
+   worst hold    -9.5 ps
+   -35.3     5  desc_arrival[121] -> send_arrival[121]$_DFF_P_/D
+
+Sign-off agrees (setup -36.2 ps at SS on 50 of 9,569 endpoints, hold -9.5 ps
+at FF on 2). The setup misses are descriptor inputs whose ingress registers
+the placer pulled up to 463 um in from the west edge, as it did with the
+egress before that was fixed in the floorplan. The specification puts the
+ingress registers at the west edge, so the next round fixes them there in the
+same way. The hold misses are scan hops in the event ring; hold repair at
+global routing stopped early (RSZ-0064) at -4.1 ps, and a second call of the
+repair, which continued in t9's trial, belongs in the global route stage.
+
+Clocks
+------
+
+The group gates' outputs drive the partitions' ``clk`` pins without a tree,
+since the builder skips a net with one sink, and the gates stand at the
+spine's centre. The project's slew check on sign-off's extraction::
+
+   clock_slew: powassan_rl func SS: FAIL, 71 of 6846 clock pins over 60.0 ps, worst 401.7 ps at u_partition1/clk
+   clock_slew: powassan_rl func FF: FAIL, 55 of 6846 clock pins over 60.0 ps, worst 192.8 ps at u_partition1/clk
+
+Sign-off's clock check at TT also fails (162.9 ps at an event ring register,
+10 pins) and finds 82 ps of skew at the ``desc_time_now`` registers against
+56 ps. Each group gate must stand beside its partition's clock pin, or have
+its output buffered, in the next round.
+
+Sign-off
+--------
+
+The whole run judged the layout against a pending list written before the
+top routed, so every check that passed failed on its stale row. Beyond those,
+it failed electrical (slew over 320 ps on 103 pins at SS, the worst the group
+gates' tied-low SE pins at 1.2 ns, since one TIELOx1 feeds 29 pins over 251 um
+of the spine), slack, clocks and constrained, and it found four configuration
+faults: 661 crossings without an entry, the two ignored APB address bits not
+listed, SRAM power figures given for macros that sit inside the partitions,
+and a false path from ``scan_in`` to the APB domain that left that crossing
+unbounded. The configuration and the constraints were mended after the run
+(commit ``a3b479a``) and those checks judged again with ``--only``.
+
+In shift mode, hold fails on 1,490 functional inputs such as ``apb_pwdata``,
+whose minimum input delay counts from the test clock's mean while the APB
+flops are clocked through the clock multiplexer about 400 ps later. The
+tester holds functional inputs still during shift, and the shift constraints
+need that rule with its check, like the one for ``scan_en``.
+
+The project's own checks on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - chain map
+     - 6 of 6 pass, 88 chains, longest 185
+   * - shift simulation
+     - 88 of 88 chains intact with the stagger timing; fails as it must on a
+       broken chain and on group gate 3 held open
+   * - targets
+     - 5 of 5 pass: SLVT 13.2%, partition utilization 54.3%, aspect 1.246:1,
+       channels 8.75 um, chains
+   * - clock slew
+     - partition fails at SS (two pins at 60.5 ps), passes at FF; top fails
+       at both corners (401.7 ps at SS)
+   * - flat timing
+     - function mode at SS: -50.7 ps setup on all paths, +50.9 to +236 ps
+       across the partition boundaries, hold +3.3 ps

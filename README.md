@@ -17,35 +17,35 @@ the spine, the event SRAMs at its centre with the event ring (purple), the
 lane counters (olive), the APB block and the egress registers fixed at the
 east edge (cyan).*
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their designed floorplans. The partition is routed to GDS with its
-hand-off views and signs off (SIGNOFF PASS, run p6) in function, shift and
-capture, with power and IR for the attack workload and for the shift phase.
-Its own clock slew check still finds two pins 0.5 ps over the limit. The top (run t9) is placed with its egress
-registers at the east edge and has its clock tree, with setup met (+2.8 ps)
-and hold repair continuing at global routing, which now routes without
-overflow. It is not yet routed in detail or signed off. Every miss is listed
-below and in `signoff/pending`.
+**Status: not signed off.** Both levels are at full size and routed to GDS.
+The partition signs off (SIGNOFF PASS, run p6) in function, shift and
+capture, with power and IR for the attack workload and for the shift phase;
+its own clock slew check still finds two pins 0.5 ps over the limit. The top
+(run t9) routes without violation and its shift simulation passes every chain,
+but its sign-off fails setup by 36 ps (ingress registers far from the west
+edge), hold by 9.5 ps, signal and clock slew (the group gates drive the
+partitions' clocks unbuffered), and hold and reset removal in the test modes.
+Every miss is listed below and in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition signed-off setup slack +33.6 ps (extracted); top +2.8 ps after its clock tree (placement estimate) | p6 at d96b715, t9 at 98564ed |
-| hold, slow and fast corners | no violation | partition +8.2 ps at FF, +47.6 ps at SS (signed off); top -33.2 ps after its tree, before the hold repair at global routing | p6, t9 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +33.6 ps signed off; top -36.2 ps signed off (50 of 9,571 endpoints, descriptor inputs), flat -50.7 ps | p6 at d96b715, t9 at 98564ed |
+| hold, slow and fast corners | no violation | partition +8.2 ps at FF (signed off); top -9.5 ps at FF in function mode (2 endpoints), -391 ps in shift on functional inputs, -101 ps in capture | p6, t9 |
 | throughput | 2,380.8 Mpps | 2,380.95 Mpps (testbench run `attack`) | f1 at 222531b |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | partition 11.6% after routing, top 9.3% after its tree | p6, t9 |
+| SLVT share | at most 25% of cells | 13.2% of the final cells (partition 14.9%, top 8.4%) | p6, t9 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 54.3% after routing (hold buffers included), 1.25:1 | p6 |
 | channels between partitions | at most 10 um | 8.75 um | t9 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185, shift simulation passes on the placed netlists | p2, t2 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185; shift simulation passes all 88 on the final netlists and fails on a broken chain and an open group gate | t9 |
 | IR drop, partition, function | 0.5% (its share of 2.4%) | 0.41% signed off (15.0 mW, SRAMs at the specification's figures) | p6 |
 | IR drop, partition, shift slot | 0.5% | 0.056% over the shift phase, at most 0.28% in a 2 ns slot (five times the phase) | p6 |
 | IR drop, top | 1.9% | 1.57% grid-only estimate | g1 |
-| clock slew, partition | 60 ps | 60.5 ps at SS on two pins of the clock port net, 41.9 ps at FF | p6 |
-| DRC and LVS, partition | clean | clean (no marker beyond a stock block's) | p6 |
-| size | about 21,000 a partition, 17,000 top | 20,317 placed cells a partition (2,613 of them hold buffers), 25,100 top after its tree | p6, t9 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (27 checks, the shift-slot IR by the own check); top not run | p6 |
+| clock slew | 60 ps | partition 60.5 ps at SS on two pins (41.9 ps at FF); top 401.7 ps at SS at the partitions' clock pins | p6, t9 |
+| DRC and LVS | clean | partition clean (no marker beyond a stock block's); top LVS clean, DRC see sign-off | p6, t9 |
+| size | about 21,000 a partition, 17,000 top | 20,317 placed cells a partition (2,613 of them hold buffers), 29,185 top after global routing, 9,362 more than placed (clock tree, port and hold buffers) | p6, t9 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (28 checks, the shift-slot IR by the own check); top FAIL (slack, electrical, clocks) | p6, t9 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -101,11 +101,20 @@ reruns only when the content of its inputs changes.
 
 Each stands in `signoff/pending` with its figure.
 
-- Top: routing, GDS, sign-off, flat timing and the shift simulation on
-  final netlists. Global routing overflowed in the spine's centre (run t6)
-  until M4 and M6 kept more of their tracks, and the verdict FIFOs missed
-  their port budgets by 65 ps until their registers were fixed at the east
-  edge (runs t7 and t8).
+- Top setup: -36.2 ps on 50 descriptor inputs. The placer pulled the ingress
+  registers up to 463 um in from the west edge; the next round fixes them at
+  the edge, as the egress registers already are (run t9, `runs/top_backend.rst`).
+- Top hold: -9.5 ps on two scan hops at FF, after hold repair at global
+  routing stopped early; a second repair call there took a trial copy to
+  +8.4 ps.
+- Top test modes: in shift, hold fails on 691 functional inputs that the
+  tester holds still but the shift constraints time (needs that rule and its
+  testbench check, as for `scan_en`); in capture, reset removal misses by
+  109 ps and `scan_in` hold into the APB domain by 101 ps.
+- Top slew: the group gates drive the partitions' clock pins unbuffered from
+  the spine's centre (401.7 ps at SS), one TIELOx1 feeds the gates' SE pins
+  and 24 more over 251 um (1.2 ns), and 100 data pins exceed 320 ps. The
+  gates go beside their partitions' pins, with a tie cell each, next round.
 - Partition clock slew at SS: two pins of the `clk` port net at 60.5 and
   60.0 ps against 60 ps. The SDC drives the port from a BUFx2, which feeds two
   BUFx12 inputs over 28 um. A buffer at the port (run p7) moved the gated
@@ -118,7 +127,9 @@ Each stands in `signoff/pending` with its figure.
   enable stuck at 1, `!test_mode` stuck at 1 in the group enables, the event
   SRAM's write clock inverted) change only shift-mode clocking or move a
   write by half a cycle, which the RTL testbench can't see without scan
-  chains. They are listed in `runs/function_checks.rst` (run f1).
+  chains. The shift simulation on the final netlists fails with a group gate
+  held open, which stands in for the first two; the third has no test. They
+  are listed in `runs/function_checks.rst` (run f1).
 - The `rl_clock_mux` select (`test_mode`) changes while `pclk` runs when the
   tester enters or leaves test mode, so the APB clock can glitch there. The
   scan enable rule covers `clk` only.
