@@ -45,6 +45,14 @@ if {$mode eq "func"} {
 } else {
   read_sdc constraints/powassan_rl.$mode.sdc
 }
+
+# scan_en is static around the test clock's pulses (specification, Clocks and
+# modes), as the flow constraints bound it, so its free capture paths are not
+# timed at the test clock.
+if {$mode eq "capture"} {
+  set_max_delay 4480 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
