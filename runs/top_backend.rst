@@ -80,5 +80,16 @@ The project's own checks on the final netlists:
      - partition fails at SS (two pins at 60.5 ps), passes at FF; top fails
        at both corners (401.7 ps at SS)
    * - flat timing
-     - function mode at SS: -50.7 ps setup on all paths, +50.9 to +236 ps
-       across the partition boundaries, hold +3.3 ps
+     - all paths: function -50.7 ps setup at SS and -9.5 ps hold at FF, shift
+       -391.3 ps hold, capture +136.0 ps setup and -96.3 ps hold at SS; the
+       paths between each partition and the top pass in every mode at both
+       corners (hold at least +5.7 ps, at FF in function mode)
+
+Flat timing in capture first leaves ``scan_en`` free, for the group gates'
+sake, and then timed its 40-buffer tree into the partitions at the 2 ns test
+clock (-615.5 ps). It now bounds ``scan_en`` as the flow constraints do, on
+the specification's tester rule.
+
+The whole run also failed ``levels``: it reports that no run of the
+partition's own judged the GDS that the top merges, although run p6 passed on
+that file. The cause is not found yet.
