@@ -81,7 +81,8 @@ The project's own checks on the final netlists:
        at both corners (401.7 ps at SS)
    * - flat timing
      - all paths: function -50.7 ps setup at SS and -9.5 ps hold at FF, shift
-       -391.3 ps hold, capture +136.0 ps setup and -96.3 ps hold at SS; the
+       -391.3 ps hold, capture +136.0 ps setup and -96.3 ps hold at SS (-69.6
+       ps at FF); the
        paths between each partition and the top pass in every mode at both
        corners (hold at least +5.7 ps, at FF in function mode)
 
@@ -89,6 +90,13 @@ Flat timing in capture first leaves ``scan_en`` free, for the group gates'
 sake, and then timed its 40-buffer tree into the partitions at the 2 ns test
 clock (-615.5 ps). It now bounds ``scan_en`` as the flow constraints do, on
 the specification's tester rule.
+
+With each partition at its own run's power (15.05 mW), the top draws
+69.8 mW on the attack workload and its static drop is 1.56% against its
+1.9%, fed from the bump pins on M9::
+
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=69.774
 
 The whole run also failed ``levels``: it reports that no run of the
 partition's own judged the GDS that the top merges, although run p6 passed on
