@@ -74,9 +74,10 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-place` | both levels from RTL through detailed placement |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS, with its LEF and Liberty views |
-| `make signoff` | every level to GDS, `signoff run` at each level and its shift-phase power and IR configuration, then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, shift-slot IR); it takes hours and does not complete until the top routes |
+| `make signoff` | every level to GDS, `signoff run` at each level and its shift-phase power and IR configuration, then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, shift-slot IR); it takes several hours |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels in `build/views/` |
-| `make shift-sim`, `check-targets`, `flat-timing`, `clock-slew` | the project's own checks on the latest databases |
+| `make shift-sim`, `check-targets`, `flat-timing`, `clock-slew`, `shift-ir` | the project's own checks on the latest databases (`CHECK_DB=6_final` for the final ones) |
+| `make sram-views` | the timing-only SRAM views that sign-off reads |
 
 Results go to `build/` (never committed). Each stage saves its database and
 reruns only when the content of its inputs changes.
