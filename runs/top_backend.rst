@@ -98,6 +98,12 @@ With each partition at its own run's power (15.05 mW), the top draws
    PASS  ir           2 of 2 items passed
    figures: power_mw=69.774
 
+In shift the top draws 15.7 mW over the shift phase, with each partition at
+its shift run's 2.99 mW, and drops 0.377%. Five times that, the bound of
+``checks/shift_ir.py`` for the worst 2 ns slot, is 1.885% against 1.9%. The
+bound puts all five groups' edges in one slot, so the real worst slot is
+lower, but the margin of the bound itself is thin.
+
 The whole run also failed ``levels``: it reports that no run of the
 partition's own judged the GDS that the top merges, although run p6 passed on
 that file. The cause is not found yet.
