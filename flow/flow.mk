@@ -261,3 +261,13 @@ signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CHECK_DB=6_final CHECK_PARASITICS=$(FLAT_PARASITICS_DIR) \
 	  FLAT_PARASITICS="$(FLAT_PARASITICS_DIR)/powassan_rl $(FLAT_PARASITICS_DIR)/rl_partition" || status=1; \
 	exit $$status
+
+# IR maps for function and the shift phase, from each level's sign-off runs
+IR_MAP_DIR := $(VIEWS_DIR)/ir
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	@for run in rl_partition rl_partition_shift powassan_rl powassan_rl_shift; do for net in VDD VSS; do \
+	  python3 $(SCRIPTS)/ir_map.py $(SIGNOFF_DIR)/$$run/ir/$$net.voltage.csv 0.7 $(IR_MAP_DIR)/$${run}_$$net.png \
+	    $$([ $$net = VSS ] && echo --vss) || exit 1; \
+	done; done

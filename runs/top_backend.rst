@@ -107,3 +107,16 @@ lower, but the margin of the bound itself is thin.
 The whole run also failed ``levels``: it reports that no run of the
 partition's own judged the GDS that the top merges, although run p6 passed on
 that file. The cause is not found yet.
+
+IR maps
+-------
+
+``flow/scripts/ir_map.py`` draws each supply's worst drop per 1 um bin from
+sign-off's pin voltages (``make ir-maps`` writes them for both levels into
+``build/views/ir``). The maps of run t9 are committed here:
+``ir_top_func_vdd.png`` and ``ir_top_func_vss.png`` for the attack workload
+(worst 10.9 mV, 1.56%), and ``ir_top_shift_vdd.png`` and
+``ir_top_shift_vss.png`` for the shift phase (worst 2.6 mV, 0.37%, before the
+slot factor). The partition's function map is ``ir_partition_func_vdd.png``
+(run p6). White is no drop and red the map's worst; the partitions show only
+their boundary pins at this level.
