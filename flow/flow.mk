@@ -204,7 +204,7 @@ $(1)-final: $(1)-route
 # Fakerams and the event register files have no layout, so their cells may stay empty.
 $(1)-gds: $(1)-final
 	@$(STAGE) $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/logs/6_gds.log \
-	  $$($(1)_DIR)/6_final.odb $(GDS_INPUTS) $$($(1)_LEFS) $$($(1)_GDS) -- \
+	  $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def $(GDS_INPUTS) $$($(1)_LEFS) $$($(1)_GDS) -- \
 	  env $$($(1)_ENV) LEF_FILES="$$($(1)_LEFS)" GDS_FILES="$$($(1)_GDS)" GDS_ALLOW_EMPTY="^fake(ram|regfile)_" \
 	  $(PYTHON_EXE) $(SCRIPTS)/stream_gds.py $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.gds
 endef

@@ -104,9 +104,14 @@ its shift run's 2.99 mW, and drops 0.377%. Five times that, the bound of
 bound puts all five groups' edges in one slot, so the real worst slot is
 lower, but the margin of the bound itself is thin.
 
-The whole run also failed ``levels``: it reports that no run of the
-partition's own judged the GDS that the top merges, although run p6 passed on
-that file. The cause is not found yet.
+The whole run also failed ``levels``: no run of the partition's own had
+judged the GDS that the top merged. The partition's GDS stage had streamed
+again from p6's database but from p7's DEF, which was still in the build
+folder after p6's files were put back, since the stage's inputs named the
+database and not the DEF. The top's GDS of t9 therefore held p7's partition
+layout (same pins and outline). The DEF is now an input of the GDS stage, p6's
+GDS was restored, the top's GDS streamed again with it, and ``levels``,
+``lvs``, ``drc`` and ``routing`` judged again on it.
 
 IR maps
 -------
