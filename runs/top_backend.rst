@@ -111,7 +111,12 @@ folder after p6's files were put back, since the stage's inputs named the
 database and not the DEF. The top's GDS of t9 therefore held p7's partition
 layout (same pins and outline). The DEF is now an input of the GDS stage, p6's
 GDS was restored, the top's GDS streamed again with it, and ``levels``,
-``lvs``, ``drc`` and ``routing`` judged again on it.
+``lvs``, ``drc`` and ``routing`` judged again on it, all passing::
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   levels: 1 of 2 items passed (the other the stale pending row, since removed)
 
 IR maps
 -------

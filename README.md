@@ -44,7 +44,7 @@ Every miss is listed below and in `signoff/pending` with its figure and cause.
 | IR drop, top | 1.9% | 1.56% signed off at 69.8 mW (each partition at its run's 15.05 mW) | t9, checks at 6dd7f50 |
 | IR drop, top, shift slot | 1.9% | 0.377% over the shift phase (15.7 mW), at most 1.885% in a 2 ns slot (five times the phase, all five groups' edges in one slot) | t9 |
 | clock slew | 60 ps | partition 60.5 ps at SS on two pins (41.9 ps at FF); top 401.7 ps at SS at the partitions' clock pins | p6, t9 |
-| DRC and LVS | clean | partition clean (no marker beyond a stock block's); top LVS clean, DRC see sign-off | p6, t9 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's), the top judged on its GDS with p6's partition | p6, t9 |
 | size | about 21,000 a partition, 17,000 top | 20,317 placed cells a partition (2,613 of them hold buffers), 29,185 top after global routing, 9,362 more than placed (clock tree, port and hold buffers); 110,453 in the block against about 101,000 | p6, t9 |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (28 checks, the shift-slot IR by the own check); top FAIL (slack, electrical, clocks) | p6, t9 |
 
