@@ -176,6 +176,12 @@ rl_partition_GDS := $(CELL_GDS)
 powassan_rl_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_ROOT)/rl_partition/rl_partition.lef
 powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 
+# The top's tree stage mends its clock network with procedures of its own,
+# and its global routing stage repairs hold with the APB side on the test
+# clock too (constraints/powassan_rl.flow.sdc).
+powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_network.tcl
+powassan_rl_GRT_ENV := APB_TEST_CLOCK=1
+
 # $(1) is the level, $(2) partition or top
 define backend_rules
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds
@@ -183,13 +189,13 @@ define backend_rules
 $(1)-cts: $(1)-scan
 	@$(STAGE) $$($(1)_DIR)/4_cts.odb $$($(1)_DIR)/logs/4_cts.log \
 	  $$($(1)_DIR)/3_3_scan.odb $(SCRIPTS)/clock_tree_$(2).tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl \
-	  $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
+	  $$($(1)_CTS_INPUTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
 	  env $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/clock_tree_$(2).tcl
 
 $(1)-global-route: $(1)-cts
 	@$(STAGE) $$($(1)_DIR)/5_1_grt.odb $$($(1)_DIR)/logs/5_1_grt.log \
 	  $$($(1)_DIR)/4_cts.odb $(GRT_INPUTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
-	  env $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/global_route.tcl
+	  env $$($(1)_ENV) $$($(1)_GRT_ENV) $(OPENROAD) $(SCRIPTS)/global_route.tcl
 
 $(1)-route: $(1)-global-route
 	@$(STAGE) $$($(1)_DIR)/5_route.odb $$($(1)_DIR)/logs/5_2_route.log \

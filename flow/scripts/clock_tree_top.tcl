@@ -3,7 +3,10 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(BUILD_DIR)/3_3_scan.odb
 read_sdc constraints/$level.flow.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+# Clock wires are estimated at the platform's clock figures (51 ohm/um): at
+# M5's (19 ohm/um) the builder left bare wires of 100 to 150 um that
+# sign-off's extraction read at up to 199 ps of slew at SS (run t13), where
+# the platform's figures give 201 ps at the same pin.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
@@ -58,6 +61,7 @@ if {[llength $select_registers] != 5} {
 # left on the net the builder balanced them against the gated branches with a
 # chain of 30 buffers (run t3).
 source $::env(FLOW_DIR)/scripts/macro_clock.tcl
+source $::env(FLOW_DIR)/scripts/clock_network.tcl
 set sram_clock_pins [detach_macro_clocks $macros {wclk rclk}]
 set select_clock_pins {}
 foreach inst $select_registers {
@@ -72,8 +76,100 @@ utl::info FLW 35 "[llength $select_clock_pins] select registers and [llength $sr
 # partition's insertion delay from the clock-tree arcs of its timing view and
 # balances the gates' branches against group 4, which clocks the top's own
 # registers.
+# The builder characterises its wire segments up to the buffers' Liberty
+# slew (320 ps) unless told otherwise, and buffers its trunks every
+# clock_buffer_distance. Without its own repair of long clock nets, the
+# repeaters below took the tree's mean arrival from 977 to 1,171 ps in a
+# trial, at the platform's figures.
+configure_cts_characterization -max_slew $cts_max_slew
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_buffer_distance \
+  -distance_between_buffers $clock_buffer_distance -branching_point_buffers_distance $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none
+
+# the builder's balance, as the platform's clock figures estimate it
+set ::clock_tree_built 1
+read_sdc constraints/$level.flow.sdc
+set leaf_pins [clock_leaf_pins $blocks]
+set balanced [clock_leaf_arrivals $leaf_pins]
+
+# leaf buffers at the centre of their registers
+# The builder left some leaf buffers at one end of their cluster, such as one
+# at the end of a 52 um row of egress registers in a trial, which the
+# repeaters below would then have had to mend register by register.
+utl::info FLW 45 "[centre_leaf_buffers] leaf buffers moved to the centre of their registers"
+
+# leaves split where their registers spread
+# The builder's clusters keep no bound on their diameter: the ingress
+# registers, one to a column along the west edge, made leaves 80 um tall. A
+# leaf's registers farther than clock_register_reach from its buffer take a
+# copy of the buffer at their centre, at the same depth of the tree.
+set copies [split_far_registers $clock_register_reach clkleaf]
+foreach pair $copies {
+  lassign $pair copy original
+  if {[dict exists $balanced $original]} {
+    dict set balanced $copy [dict get $balanced $original]
+  }
+}
+utl::info FLW 52 "[llength $copies] leaf buffers copied for their far registers"
+set leaf_pins [clock_leaf_pins $blocks]
+
+# repeaters on the clock network's long wires
+# The wire from group 4's gate to the root of its gated branches (134 um in
+# run t13), the trunk wires to the partitions' gates and the clock ports'
+# nets (pclk reached the clock mux with 112 ps of slew) are not the builder's
+# segments, and the builder also leaves the last level of its trunks
+# unbuffered, with leaf buffers up to 135 um from the buffer that drives them
+# (245 ps of slew at SS at the platform's figures in a trial). Every net of
+# the clock network, and every net that a combinational cell drives from
+# one, gets repeaters to its buffers, gates and blocks where one of them is
+# farther than clock_repeater_reach from the driver, the same number to
+# each, which keeps the builder's balance (a trial that repeated each load
+# by its own distance put the ingress registers 100 ps behind the counters).
+# A leaf's registers stand round its buffer, and only those farther than
+# clock_register_reach get repeaters.
+set repeated 0
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+  if {$driver eq ""} {
+    # the clock ports' nets
+    if {!$clock_net || ![llength [$net getBTerms]]} continue
+  } elseif {!$clock_net && ![[[$driver getInst] getMaster] isSequential]} {
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+  }
+  if {$clock_net} {
+    incr repeated [repeat_far_clock_loads $net $clock_root_buffer $clock_repeater_reach \
+      $clock_register_reach clkrep_$repeated]
+  }
+}
+utl::info FLW 44 "$repeated repeaters on the clock network's long wires"
+
+# the builder's balance again
+# The repeaters change each leaf's arrival by its own amount, and a trial put
+# the ingress registers 100 ps behind the counters. Every leaf buffer and
+# block clock pin that gained less than most gets delay buffers in front of
+# it, so that the leaves keep the builder's balance.
+set repeated [clock_leaf_arrivals $leaf_pins]
+set added [restore_clock_balance $balanced $repeated $clock_delay_buffer $clock_delay_step \
+  $clock_balance_percentile $clock_balance_tolerance clkbal]
+utl::info FLW 48 "$added delay buffers restore the builder's balance"
+set restored [clock_leaf_arrivals $leaf_pins]
+set errors {}
+dict for {name arrival} $restored {
+  if {[dict exists $balanced $name]} {
+    lappend errors [expr {$arrival - [dict get $balanced $name]}]
+  }
+}
+set errors [lsort -real $errors]
+utl::info FLW 49 [format "clock ends now %.1f to %.1f ps from the builder's arrivals" [lindex $errors 0] [lindex $errors end]]
 
 # select registers on the latest gate's trunk net
 # Register k drives gate k's enable, which the gate's latch takes while its

@@ -47,22 +47,55 @@ set report_path_count 40
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+# The tree stage estimates clock wires at the platform's clock figures, with
+# which sign-off's extraction of run t13's tree agreed; global routing, whose
+# parasitics come from its routes, keeps M5's.
 set clock_wire_layer M5
+# The builder's segments are characterised up to cts_max_slew (ps), and its
+# trunks and branch points buffered and its leaf clusters bounded every
+# clock_buffer_distance (um). The rest of the clock network is repeated
+# every clock_repeater_reach (um): at the platform's clock figures a BUFx12
+# then leaves about 55 ps of slew at SS, and sign-off's extraction read 0.56
+# times the platform's estimate on run t13's long clock nets. Registers
+# stand round their leaf buffer, and only those beyond clock_register_reach
+# get a repeater (the event ring's registers 59 to 61 um from theirs took
+# 120 ps at SS in run t13), once each leaf buffer stands at the centre of
+# its registers.
+set cts_max_slew 45
+set clock_buffer_distance 35
+set clock_repeater_reach 50
+set clock_register_reach 55
+# Leaf clusters of the default 20 to 26 registers spanned up to 66 um.
+set clock_cluster_size 12
+# After the repeaters, each leaf that gained less than the given percentile
+# of all leaves' gains, by more than the tolerance (ps), gets buffers of
+# about clock_delay_step (ps at SS) in front of it. These are BUFx4, which
+# take a third of a BUFx12's energy for each edge, since the top's own shift
+# slot drops 1.59% against its 1.9% (run t13).
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_step 20
+set clock_balance_percentile 95
+set clock_balance_tolerance 10
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_buffer_delay 25
 set clock_wire_delay 0.6
 set sram_clock_reach 40
 set cts_hold_margin 5
 # Sign-off's extraction read data slews up to 49% above the flow's
-# estimate (run t9), so electrical repair aims 20% under the limit.
-set slew_margin 20
+# estimate (run t9), and with repair 20% under the limit 29 pins were still
+# over it, by up to 24% (run t13), so repair aims 35% under it.
+set slew_margin 35
 # About 650 scan hops between the top's gated branches need hold buffers at
 # FF, which ran into the stock limit of 20% of the instances (run t4).
 set hold_buffer_percent 40
 # The partitions' inputs and the event SRAMs take their larger margins from
 # the flow constraints. A margin of 20 ps on every endpoint had put hold
-# buffers on scan hops with slack of their own (run t9).
-set hold_margin 5
+# buffers on scan hops with slack of their own (run t9), when chains still
+# crossed leaf clock gates. With 5 ps, routing left the lane counters' paths
+# up to 9.7 ps short at FF in every mode, and partitions' outputs into the
+# top's registers 3.0 ps short in flat timing (run t13), so global routing
+# repairs hold to 12 ps.
+set hold_margin 12
 
 # routing
 set routing_adjustment 0.25
