@@ -64,11 +64,13 @@ clock-slew:
 flat-timing: $(NETLISTS)
 	REPORT_DIR=$(CHECKS_BUILD)/flat_timing checks/flat_timing.sh $(NETLISTS) $(FLAT_PARASITICS)
 
-# IR in the worst shift slot, from each level's shift-window sign-off run
+# IR in the partition's worst shift slot, from its shift-phase sign-off run.
+# Sign-off judges the top's slots itself (powassan_rl_shift and
+# powassan_rl_shift_partition), since the top's clock port runs the 2 ns test
+# clock; the partition's shift mode clocks it every 10 ns, and sign-off
+# averages power over whole cycles of the mode's clock.
 shift-ir:
-	@status=0; for level in rl_partition powassan_rl; do \
-	  python3 checks/shift_ir.py $(BUILD_ROOT)/signoff/$${level}_shift/report.json signoff/$$level.limits.toml || status=1; \
-	done; exit $$status
+	python3 checks/shift_ir.py $(BUILD_ROOT)/signoff/rl_partition_shift/report.json signoff/rl_partition.limits.toml
 
 # A shift run whose average drop is 0.12% gives 0.6% in the slot, over the
 # partition's 0.5%

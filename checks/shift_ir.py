@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Drop in the worst 2 ns shift slot, from a level's shift-window sign-off run.
+"""Drop in the partition's worst 2 ns shift slot, from its shift-phase sign-off run.
 
     shift_ir.py REPORT_JSON LIMITS_TOML [--factor 5]
 
-Sign-off averages power over whole clock cycles, so the shift runs measure
-the drop at the average over the shift phase. Each group is pulsed once in
-five test clock cycles, and the specification judges one group's edge
-averaged over its 2 ns slot. Static drop is linear in the current, and no
-slot holds more than the energy of a whole 10 ns cycle, so five times the
-average bounds the worst slot.
+Sign-off averages power over whole cycles of the mode's clock, and the
+partition's shift mode clocks it once every 10 ns (its group's pulse), so its
+shift run measures the drop at the average over the shift phase. The
+specification judges one group's edge averaged over its 2 ns slot. Static
+drop is linear in the current, and no slot holds more than the energy of a
+whole 10 ns cycle, so five times the average bounds the worst slot. The top's
+clock port runs the 2 ns test clock, and sign-off judges its slots directly.
 """
 
 import argparse

@@ -234,13 +234,16 @@ FINAL_CHECKS := check-chains shift-sim shift-sim-catches check-targets clock-sle
 FLAT_PARASITICS_DIR := $(BUILD_ROOT)/checks/parasitics
 
 # Each level runs whole, in its default folder where the top finds the
-# partition's report, and then its shift-window configuration for power and IR.
+# partition's report, and then its shift-window configurations for power and
+# IR (the top has one for its own group's slot and one for the partitions').
 .PHONY: signoff
 signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
-	  signoff run signoff/$${level}_shift.toml -j $(SIGNOFF_CORES) --only power,ir || status=1; \
+	  for shift in signoff/$${level}_shift*.toml; do \
+	    signoff run $$shift -j $(SIGNOFF_CORES) --only power,ir || status=1; \
+	  done; \
 	done; \
 	for level in $(LEVELS); do \
 	  mkdir -p $(FLAT_PARASITICS_DIR)/$$level; \
@@ -251,12 +254,13 @@ signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	  FLAT_PARASITICS="$(FLAT_PARASITICS_DIR)/powassan_rl $(FLAT_PARASITICS_DIR)/rl_partition" || status=1; \
 	exit $$status
 
-# IR maps for function and the shift phase, from each level's sign-off runs
+# IR maps for function and shift, from each level's sign-off runs: the
+# partition's shift phase, the top's own group's slot and its partitions' slot
 IR_MAP_DIR := $(VIEWS_DIR)/ir
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
-	@for run in rl_partition rl_partition_shift powassan_rl powassan_rl_shift; do for net in VDD VSS; do \
+	@for run in rl_partition rl_partition_shift powassan_rl powassan_rl_shift powassan_rl_shift_partition; do for net in VDD VSS; do \
 	  python3 $(SCRIPTS)/ir_map.py $(SIGNOFF_DIR)/$$run/ir/$$net.voltage.csv 0.7 $(IR_MAP_DIR)/$${run}_$$net.png \
 	    $$([ $$net = VSS ] && echo --vss) || exit 1; \
 	done; done
