@@ -58,6 +58,8 @@ if {$routed} {
   set_propagated_clock [all_clocks]
 }
 
+puts "flat_timing_step: constraints read at [clock format [clock seconds] -format %T]"
+
 # slack
 proc worst {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
@@ -72,14 +74,19 @@ proc worst {side args} {
 }
 
 # Paths across a partition's boundary run between its group and the top's,
-# so in capture they are also the paths between clock groups.
-set registers [all_registers]
+# so in capture they are also the paths between clock groups. They are the
+# paths through the partition's pins, from registers and ports alike: asked
+# from every register to every register through them, the fast corner in
+# capture did not finish in 36 minutes on run t13, and through them alone it
+# takes seconds.
 set lines {}
 lappend lines [format "%-8s %-5s %-30s %10s %10s" $mode $corner "all paths" [worst max] [worst min]]
+puts "flat_timing_step: all paths at [clock format [clock seconds] -format %T]"
 foreach instance $partitions {
-  set crossing [list -from $registers -through [get_pins $instance/*] -to $registers]
+  set crossing [list -through [get_pins $instance/*]]
   lappend lines [format "%-8s %-5s %-30s %10s %10s" $mode $corner "$instance and top" \
     [worst max {*}$crossing] [worst min {*}$crossing]]
+  puts "flat_timing_step: $instance at [clock format [clock seconds] -format %T]"
 }
 
 # clock branches
@@ -118,7 +125,7 @@ set report_file $report_dir/${mode}_${corner}.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_file
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
 foreach instance $partitions {
-  report_checks -path_delay min_max -from $registers -through [get_pins $instance/*] -to $registers \
+  report_checks -path_delay min_max -through [get_pins $instance/*] \
     -fields {slew cap fanout} -digits 1 >> $report_file
 }
 foreach line $lines {
