@@ -69,10 +69,14 @@ if {![info exists ::timing_check]} {
 # clock, which their constraints time at sign-off, and the mux never passes
 # this clock and pclk together. With both corners in one session, this
 # clock's late latency takes the slow corner's delays up to the mux, about
-# 210 ps more than at FF on run t13's database, while its early latency
-# matched sign-off's within 1 ps there. Paths from the core into the APB side
-# are therefore captured 150 ps earlier than that late latency, which still
-# leaves them 60 ps pessimistic at FF.
+# 210 ps more than at FF on run t13's database and 700 ps on run t15's deeper
+# tree, while its early latency matched sign-off's within 1 ps on t13. The
+# paths into the core, which this clock launches, are repaired here. The
+# paths from the core into the APB side, which this clock captures, would be
+# repaired against that false late latency, so their hold is left to the
+# hold ECO on the routed database (flow/scripts/eco_hold.tcl), which reads
+# sign-off's own slacks at each corner: on t13 they were the 17 first stages
+# of the APB side's synchronizers, up to 24 ps short at FF.
 if {$test_clock_at_mux} {
   create_generated_clock -name apb_test -source [get_ports clk] -master_clock [get_clocks clk] \
     -combinational -add $apb_clock_pin
@@ -80,5 +84,5 @@ if {$test_clock_at_mux} {
   set_clock_groups -physically_exclusive -group [get_clocks pclk] -group [get_clocks apb_test]
   set_false_path -setup -from [get_clocks apb_test]
   set_false_path -setup -to [get_clocks apb_test]
-  set_clock_uncertainty -hold -150 -from [get_clocks clk] -to [get_clocks apb_test]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_test]
 }
