@@ -1,6 +1,10 @@
 # The project's own checks of what sign-off does not measure
 
+# CHECK_DB names the stage whose database the checks read; "final" means each
+# level's final database (flow/flow.mk: the partition's 6_final, the top's
+# 6_eco).
 CHECK_DB ?= 3_3_scan
+check_db = $(BUILD_ROOT)/$(1)/$(if $(filter final,$(CHECK_DB)),$($(1)_FINAL),$(CHECK_DB)).odb
 CHECKS_BUILD := $(BUILD_ROOT)/checks
 TOP_CHAIN_MAP := $(BUILD_ROOT)/powassan_rl/reports/chain_map.csv
 NETLISTS := $(CHECKS_BUILD)/powassan_rl.v $(CHECKS_BUILD)/rl_partition.v
@@ -17,9 +21,12 @@ check-chains-catches:
 	  if python3 checks/check_chains.py $$map; then echo "check_chains passed $$map"; exit 1; fi; done
 	@echo "check_chains rejects both bad maps"
 
-$(CHECKS_BUILD)/%.v: $(BUILD_ROOT)/%/$(CHECK_DB).odb
-	@mkdir -p $(@D)
-	DATABASE=$< NETLIST=$@ $(OPENROAD) checks/write_netlist.tcl > $@.log 2>&1
+define netlist_rule
+$(CHECKS_BUILD)/$(1).v: $(call check_db,$(1))
+	@mkdir -p $$(@D)
+	DATABASE=$$< NETLIST=$$@ $(OPENROAD) checks/write_netlist.tcl > $$@.log 2>&1
+endef
+$(foreach level,rl_partition powassan_rl,$(eval $(call netlist_rule,$(level))))
 
 shift-sim: $(NETLISTS) powassan_rl-scan
 	python3 checks/shift_sim.py $(SHIFT_ARGS) --work $(CHECKS_BUILD)/shift_sim
@@ -35,7 +42,7 @@ shift-sim-catches: $(NETLISTS) powassan_rl-scan
 	@echo "the shift simulation catches an open group gate"
 
 check-targets: powassan_rl-scan
-	$(OPENROAD_PYTHON) checks/targets.py $(BUILD_ROOT)/rl_partition/$(CHECK_DB).odb $(BUILD_ROOT)/powassan_rl/$(CHECK_DB).odb $(TOP_CHAIN_MAP)
+	$(OPENROAD_PYTHON) checks/targets.py $(call check_db,rl_partition) $(call check_db,powassan_rl) $(TOP_CHAIN_MAP)
 
 # Every level, corner and mode, on the parasitics in CHECK_PARASITICS (one
 # folder a level, with slow.spef and fast.spef) or else on placement estimates.
@@ -53,7 +60,8 @@ clock-slew:
 	    if [ ! -f $$spef ]; then echo "clock_slew: $$level $$mode $$corner: FAIL, no $$spef"; status=1; continue; fi; \
 	  fi; \
 	  log=$(CHECKS_BUILD)/clock_slew_$${level}_$${mode}_$$corner.log; \
-	  env $(call CHECK_ENV,$$level) CORNER=$$corner DATABASE=$(BUILD_ROOT)/$$level/$(CHECK_DB).odb \
+	  database=$(call check_db,rl_partition); [ $$level = powassan_rl ] && database=$(call check_db,powassan_rl); \
+	  env $(call CHECK_ENV,$$level) CORNER=$$corner DATABASE=$$database \
 	    $${spef:+SPEF=$$spef} SDC=$$sdc REPORT=$(CHECKS_BUILD)/clock_slew_$${level}_$${mode}_$$corner.rpt \
 	    $(OPENROAD) checks/clock_slew.tcl > $$log 2>&1 || status=1; \
 	  line=$$(grep -E '^clock_slew' $$log); \

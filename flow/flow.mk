@@ -181,6 +181,12 @@ powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 # clock too (constraints/powassan_rl.flow.sdc).
 powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_network.tcl
 powassan_rl_GRT_ENV := APB_TEST_CLOCK=1
+# Each level's final database: the partition's is the filled and extracted
+# route, the top's that of the hold ECO on it (flow/scripts/eco_hold.tcl).
+rl_partition_FINAL := 6_final
+rl_partition_LAST := final
+powassan_rl_FINAL := 6_eco
+powassan_rl_LAST := eco
 
 # $(1) is the level, $(2) partition or top
 define backend_rules
@@ -208,17 +214,40 @@ $(1)-final: $(1)-route
 	  env $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/final.tcl
 
 # Fakerams and the event register files have no layout, so their cells may stay empty.
-$(1)-gds: $(1)-final
-	@$(STAGE) $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/logs/6_gds.log \
-	  $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def $(GDS_INPUTS) $$($(1)_LEFS) $$($(1)_GDS) -- \
+$(1)-gds: $(1)-$($(1)_LAST)
+	@$(STAGE) $$($(1)_DIR)/$($(1)_FINAL).gds $$($(1)_DIR)/logs/6_gds.log \
+	  $$($(1)_DIR)/$($(1)_FINAL).odb $$($(1)_DIR)/$($(1)_FINAL).def $(GDS_INPUTS) $$($(1)_LEFS) $$($(1)_GDS) -- \
 	  env $$($(1)_ENV) LEF_FILES="$$($(1)_LEFS)" GDS_FILES="$$($(1)_GDS)" GDS_ALLOW_EMPTY="^fake(ram|regfile)_" \
-	  $(PYTHON_EXE) $(SCRIPTS)/stream_gds.py $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.gds
+	  $(PYTHON_EXE) $(SCRIPTS)/stream_gds.py $$($(1)_DIR)/$($(1)_FINAL).def $$($(1)_DIR)/$($(1)_FINAL).gds
 endef
 
 $(eval $(call backend_rules,rl_partition,partition))
 $(eval $(call backend_rules,powassan_rl,top))
 
 powassan_rl-gds: rl_partition-gds
+
+# hold ECO of the top
+# Sign-off's timing of the routed top (its own folder, the database named by
+# -D final=6_final) gives every endpoint's slack in every mode and corner;
+# the ECO puts delay buffers in front of those still short of hold and
+# routes them (flow/scripts/eco_hold.tcl).
+ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
+ECO_HOLD_TARGET ?= 8
+ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/corners.tcl
+.PHONY: powassan_rl-route-timing powassan_rl-eco
+powassan_rl-route-timing: powassan_rl-final sram-views
+	@$(STAGE) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR).log \
+	  $(powassan_rl_DIR)/6_final.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
+	  $(powassan_rl_BLOCK_VIEWS) -- \
+	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_final -j $(SIGNOFF_CORES) --only slack --out $(ECO_TIMING_DIR); \
+	    cp $(ECO_TIMING_DIR)/report.json $(ECO_TIMING_DIR).json'
+
+powassan_rl-eco: powassan_rl-route-timing
+	@$(STAGE) $(powassan_rl_DIR)/6_eco.odb $(powassan_rl_DIR)/logs/6_eco.log \
+	  $(powassan_rl_DIR)/6_final.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(ECO_TIMING_DIR).json $$(ls $(ECO_TIMING_DIR)/timing/*/*/sta.tsv) -- \
+	  env $(powassan_rl_ENV) ECO_SIGNOFF=$(ECO_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
 # hand-off views (flow/views.mk, included at the end)
 VIEWS_DIR := $(BUILD_ROOT)/views
@@ -250,7 +279,7 @@ signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level/parasitics/SS.spef $(FLAT_PARASITICS_DIR)/$$level/slow.spef; \
 	  ln -sf $(abspath $(SIGNOFF_DIR))/$$level/parasitics/FF.spef $(FLAT_PARASITICS_DIR)/$$level/fast.spef; \
 	done; \
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CHECK_DB=6_final CHECK_PARASITICS=$(FLAT_PARASITICS_DIR) \
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CHECK_DB=final CHECK_PARASITICS=$(FLAT_PARASITICS_DIR) \
 	  FLAT_PARASITICS="$(FLAT_PARASITICS_DIR)/powassan_rl $(FLAT_PARASITICS_DIR)/rl_partition" || status=1; \
 	exit $$status
 
@@ -272,6 +301,6 @@ include $(FLOW_DIR)/views.mk
 hold-buffers:
 	@for level in $(LEVELS); do \
 	  LEVEL=$$level FLOW_DIR=$(FLOW_DIR) BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	    $(OPENROAD_PYTHON) $(SCRIPTS)/hold_buffers.py $(BUILD_ROOT)/$$level/6_final.odb \
+	    $(OPENROAD_PYTHON) $(SCRIPTS)/hold_buffers.py $(BUILD_ROOT)/$$level/$$([ $$level = powassan_rl ] && echo $(powassan_rl_FINAL) || echo $(rl_partition_FINAL)).odb \
 	    $(BUILD_ROOT)/$$level/reports/hold_buffers.csv $$level || exit 1; \
 	done

@@ -9,7 +9,7 @@ VIEW_SCRIPTS := $(SCRIPTS)/view_sdc.tcl checks/liberty.tcl
 
 # runs that made the databases in build/, as named in the runs table
 rl_partition_RUN ?= p10
-powassan_rl_RUN ?= t13
+powassan_rl_RUN ?= t15
 
 # copies: view and source
 rl_partition_COPIES := $(VIEWS_DIR)/rl_partition/rl_partition.lef:$(BUILD_ROOT)/rl_partition/rl_partition.lef \
@@ -17,8 +17,8 @@ rl_partition_COPIES := $(VIEWS_DIR)/rl_partition/rl_partition.lef:$(BUILD_ROOT)/
 
 # $(1) is the level
 define view_lists
-$(1)_COPIES += $(VIEWS_DIR)/$(1)/$(1).gds:$(BUILD_ROOT)/$(1)/6_final.gds \
-  $(VIEWS_DIR)/$(1)/$(1).v:$(BUILD_ROOT)/$(1)/6_final.v \
+$(1)_COPIES += $(VIEWS_DIR)/$(1)/$(1).gds:$(BUILD_ROOT)/$(1)/$($(1)_FINAL).gds \
+  $(VIEWS_DIR)/$(1)/$(1).v:$(BUILD_ROOT)/$(1)/$($(1)_FINAL).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1).$(corner).spef:$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef)
 $(1)_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1).$(mode).$(corner).sdc))
 $(1)_CLOCKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1).clocks.$(corner).rpt)
@@ -37,7 +37,7 @@ VIEW_MANIFEST := $(VIEWS_DIR)/manifest.csv
 # A missing database, Liberty view or sign-off extraction ends the target here
 # with its name, rather than in a tool.
 VIEW_INPUTS := $(sort $(foreach pair,$(VIEW_COPIES),$(lastword $(subst :, ,$(pair)))) \
-  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/6_final.odb $(SIGNOFF_DIR)/$(level)/report.json))
+  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/$($(level)_FINAL).odb $(SIGNOFF_DIR)/$(level)/report.json))
 
 $(VIEW_INPUTS):
 	@echo "no $@: the views take the final databases and sign-off runs as they are (make signoff writes them)"; exit 1
@@ -69,13 +69,13 @@ $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call judged_sdc,
 
 # $(1) level, $(2) mode, $(3) corner
 define view_sdc
-$(VIEWS_DIR)/$(1)/$(1).$(2).$(3).sdc: $(BUILD_ROOT)/$(1)/6_final.odb $(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
+$(VIEWS_DIR)/$(1)/$(1).$(2).$(3).sdc: $(BUILD_ROOT)/$(1)/$($(1)_FINAL).odb $(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
   $(JUDGED_SDC_DIR)/$(1).$(2).sdc $(FLOW_DIR)/settings/$(1).tcl $(VIEW_SCRIPTS) \
   $(if $(filter powassan_rl,$(1)),$(BUILD_ROOT)/rl_partition/rl_partition.$(3).lib)
 	@mkdir -p $$(@D) $(BUILD_ROOT)/$(1)/logs
 	@echo "views: $$@"
 	@env LEVEL=$(1) MODE=$(2) CORNER=$(3) FLOW_DIR=$(FLOW_DIR) BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  NUM_CORES=$(NUM_CORES) SCRATCH=$(BUILD_ROOT)/checks/liberty DATABASE=$(BUILD_ROOT)/$(1)/6_final.odb \
+	  NUM_CORES=$(NUM_CORES) SCRATCH=$(BUILD_ROOT)/checks/liberty DATABASE=$(BUILD_ROOT)/$(1)/$($(1)_FINAL).odb \
 	  SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef SDC=$(JUDGED_SDC_DIR)/$(1).$(2).sdc OUTPUT=$$@ \
 	  $(if $(filter func,$(2)),CLOCKS=$(VIEWS_DIR)/$(1)/$(1).clocks.$(3).rpt) \
 	  $(OPENROAD) $(SCRIPTS)/view_sdc.tcl > $(BUILD_ROOT)/$(1)/logs/8_view_$(2)_$(3).log 2>&1 \
@@ -93,18 +93,18 @@ $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 # pins and bumps
 # $(1) is the level
 define view_pins
-$($(1)_PINS): $(BUILD_ROOT)/$(1)/6_final.odb $(SCRIPTS)/view_pins.py $(FLOW_DIR)/settings/$(1).tcl
+$($(1)_PINS): $(BUILD_ROOT)/$(1)/$($(1)_FINAL).odb $(SCRIPTS)/view_pins.py $(FLOW_DIR)/settings/$(1).tcl
 	@mkdir -p $$(@D)
-	$(OPENROAD_PYTHON) $(SCRIPTS)/view_pins.py $(1) $(BUILD_ROOT)/$(1)/6_final.odb $$@
+	$(OPENROAD_PYTHON) $(SCRIPTS)/view_pins.py $(1) $(BUILD_ROOT)/$(1)/$($(1)_FINAL).odb $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_pins,$(level))))
 
 # scan chains and groups at the top's ports, for the test team
-$(TOP_CHAINS): $(BUILD_ROOT)/powassan_rl/6_final.odb $(BUILD_ROOT)/rl_partition/6_final.odb \
+$(TOP_CHAINS): $(BUILD_ROOT)/powassan_rl/$(powassan_rl_FINAL).odb $(BUILD_ROOT)/rl_partition/6_final.odb \
   $(SCRIPTS)/scan_groups.py $(SCRIPTS)/chain_map.py $(SCRIPTS)/scan_rules.py $(FLOW_DIR)/settings/powassan_rl.tcl
 	@mkdir -p $(@D)
-	$(OPENROAD_PYTHON) $(SCRIPTS)/scan_groups.py $(BUILD_ROOT)/powassan_rl/6_final.odb \
+	$(OPENROAD_PYTHON) $(SCRIPTS)/scan_groups.py $(BUILD_ROOT)/powassan_rl/$(powassan_rl_FINAL).odb \
 	  $(BUILD_ROOT)/rl_partition/6_final.odb $@
 
 # manifest
@@ -116,11 +116,11 @@ VIEW_ENTRIES = $(foreach pair,$(VIEW_COPIES),copy:$(pair)) \
   made:$(TOP_CHAINS):$(SCRIPTS)/scan_groups.py
 
 $(VIEW_MANIFEST): $(VIEW_FILES) $(SCRIPTS)/view_manifest.py \
-  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/6_final.odb $(SIGNOFF_DIR)/$(level)/report.json)
+  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/$($(level)_FINAL).odb $(SIGNOFF_DIR)/$(level)/report.json)
 	@stale="$(filter-out $(VIEW_FILES),$(wildcard $(addsuffix /*,$(addprefix $(VIEWS_DIR)/,$(LEVELS)))))"; \
 	  if [ -n "$$stale" ]; then echo "views: removing $$stale"; rm -f $$stale; fi
 	python3 $(SCRIPTS)/view_manifest.py $@ \
-	  $(foreach level,$(LEVELS),--level $(level) $(BUILD_ROOT)/$(level)/6_final.odb $(SIGNOFF_DIR)/$(level)/report.json $($(level)_RUN)) \
+	  $(foreach level,$(LEVELS),--level $(level) $(BUILD_ROOT)/$(level)/$($(level)_FINAL).odb $(SIGNOFF_DIR)/$(level)/report.json $($(level)_RUN)) \
 	  $(VIEW_ENTRIES)
 
 .PHONY: views

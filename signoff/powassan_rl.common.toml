@@ -2,10 +2,15 @@
 design = "designs/powassan_rl.json"
 patience = 3
 
+# The top's final database is the hold ECO's (flow/scripts/eco_hold.tcl);
+# the run that the ECO reads judges the routed database with -D final=6_final.
+[vars]
+final = "6_eco"
+
 [files]
 synth = "build/powassan_rl/1_synth.v"
-odb = "build/powassan_rl/6_final.odb"
-gds = "build/powassan_rl/6_final.gds"
+odb = "build/powassan_rl/$final.odb"
+gds = "build/powassan_rl/$final.gds"
 
 [[mode]]
 name = "func"
