@@ -1,0 +1,163 @@
+Top clock network, test-mode hold and shift slots (run t15)
+=============================================================
+
+Run t13 left the top with misses in slack, electrical and clocks, a clock
+slew of 199 ps at SS in the project's own check, and the shift-slot IR
+bounded at 2.26% against 1.9%. This record follows the round that took those
+on: the shift slots asked of sign-off again, the clock network rebuilt after
+the tree builder, hold repaired under the test modes' clocking, and the top
+run t15 that carries them.
+
+Shift slots asked of sign-off again
+-----------------------------------
+
+The pending row for the shift slot read that sign-off averages power over
+whole clock cycles. ``signoff`` 1.6d was asked again at both levels:
+
+- At the partition, a window of group 0's 2 ns slot in the 10 ns shift run
+  is refused::
+
+     error run: the workload's window, 25968.8 to 25970.8 ns, holds no whole cycle
+
+- A partition bench at 2 ns under the 10 ns shift mode reports the same
+  2.842 mW as the 10 ns run (2.841 mW) and fails ``period/clk`` ("runs clk
+  at 2 ns, and the mode shift signs it off at 10 ns"). Sign-off ties power
+  to whole cycles of the mode's clock, so the partition's slot stays with
+  ``checks/shift_ir.py`` (five times the phase's drop, 0.304% of 0.5% on
+  run p10), and its row keeps the reason ``tool:``.
+
+- The top's clock port runs the 2 ns test clock in shift, so a group's slot
+  there is one whole cycle, and sign-off takes it. Two configurations now
+  judge the top's slots. ``powassan_rl_shift`` windows group 4's slot (the
+  top's own registers), with the partitions at their static power
+  (0.96 mW: leakage and nine SRAMs at 0.1 mW, from run p10's shift run,
+  since their group gates are shut in that slot). ``powassan_rl_shift_partition``
+  windows group 0's slot with all four partitions at the power of their own
+  slot, 10.36 mW (static power and five times the shift phase's dynamic
+  power), although only one partition's gate opens in any slot, so it
+  bounds the slots of groups 0 to 3 together.
+
+On run t13's database::
+
+   powassan_rl_shift             PASS ir  drop/VSS 1.5903 % (at most 1.9), 11.1 mV   power_mw=21.643
+   powassan_rl_shift_partition   PASS ir  drop/VDD 0.54257 % (at most 1.9), 3.8 mV   power_mw=42.001
+
+The old bound for the top, five times the whole phase's drop, read 2.26%.
+The top's own slot is the worst, at the spine's centre beside the event
+SRAMs (``_23706_``), and its margin (0.31 points) is small: every clock buffer
+that the top adds draws in that slot.
+
+The tree's wires
+----------------
+
+The project's clock slew check on run t13 (sign-off's extraction, SS) found
+105 of 6,840 clock pins over 60 ps. The worst was the root of group 4's gated
+branches, 134 um of bare wire from the group gate (199.0 ps); most others were
+leaf buffers' inputs on the last level of the builder's trunks, 100 to 135 um
+from the buffer that drives them (up to 158.6 ps), and event ring registers on
+leaves 60 to 73 um wide (120.3 ps). The tree stage had estimated clock wires
+at M5's figures (19 ohm/um). At the platform's clock figures (51 ohm/um) the
+same tree estimates 201.4 ps at the gated root, against sign-off's 199.0 ps,
+and 285 ps at the worst leaf buffer, against 158.6 ps (0.56 times): the
+builder never saw the wires that the router built.
+
+Trials of the tree stage on run t13's placement, each judged by the clock
+slew check at the platform's figures (SS) and by the mean clock arrival of
+the top's register groups at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - pins over 60 ps, worst
+     - ingress, egress, counters (mean, ps)
+     - buffers added
+   * - t13's tree (M5 figures)
+     - 84, 285 ps
+     - 732, 699, 685
+     - none
+   * - platform figures, builder at 45 ps, trunks every 35 um
+     - 109, 267 ps
+     - 810, 796, 800
+     - none
+   * - as above, repeaters every 35 um to each load by its own distance
+       (registers beyond 55 um)
+     - 162, 245 ps (the pclk port's net)
+     - 933, 840, 829
+     - 181 repeaters
+   * - as above, the same number of repeaters to every load of a net
+     - 9, 70 ps
+     - 1,020, 952, 896
+     - 356 repeaters
+   * - branch points buffered, repeaters every 50 um, balance restored to
+       the 90th percentile of the leaves' gains
+     - 59, 86 ps
+     - 958, 936, 937
+     - 175 repeaters, 285 delay buffers
+   * - as above to the 98th percentile, far registers on copies of their
+       leaf buffer, without the builder's long-net repair
+     - 22, 72 ps
+     - 1,140, 1,127, 1,126
+     - 213 repeaters, 886 delay buffers
+   * - kept: far registers on copies of their leaf buffer, one copy for each
+       side, BUFx4 delay buffers to the 95th percentile
+     - 30, 72 ps
+     - 963, 954, 949
+     - 179 repeaters, 474 delay buffers, 4 leaf copies
+
+Repeaters fix the slew but change each leaf's arrival by its own amount,
+since the far leaves take more stages; restoring the builder's balance costs
+delay buffers in proportion to how far the percentile reaches. The kept
+version leaves 13 of 262 leaves over the target, by up to 100 ps: chains of
+the builder's own long-net buffers (``wire*``, ``max_length*``), which the
+repeaters lengthened, and the copies' long input wires. The egress registers
+behind one such chain stand 53 ps after the ingress registers' mean. The tree is 250 ps
+deeper than t13's at these figures.
+
+Test-mode hold in the flow
+--------------------------
+
+Sign-off of run t13 found hold misses at FF in shift and capture on 159 and
+163 endpoints. Read from sign-off's own endpoint table (``sta.tsv``) they are
+of five kinds: APB-side registers into the core (``profile_word`` to
+``prof_wr_data``, ``target_request`` to ``tick_divider``, ``event_enable``
+and ``prof_wr_class``: 69), core registers into the APB side's
+synchronizers (``u_write_pointer_sync``, ``u_acknowledge_sync``: 17), the
+APB side's Gray pointer into the core's synchronizer (13), lane counters'
+paths (58, also up to 9.7 ps short in function mode), and two APB inputs.
+Function mode times the first three as crossings, with no hold check, so the
+flow had never repaired them.
+
+The top's global routing stage now defines group 4's clock at the clock
+mux's output too (``APB_TEST_CLOCK``, in ``constraints/powassan_rl.flow.sdc``),
+for hold alone. On t13's database with sign-off's parasitics, the flow's
+timer then gives ``target_request[3]`` to ``event_enable[3]`` -82.4 ps at FF,
+where sign-off gives -58.5 ps with 23.4 ps of reconvergence credit; the
+launch latency through the mux matches sign-off's within 1 ps. With both
+corners in one session, the generated clock's late latency takes the slow
+corner's delays up to the mux, about 210 ps more than at FF, so paths into
+the APB side read up to 250 ps short at FF. They are captured 150 ps earlier
+in the flow (a negative inter-clock hold uncertainty), which leaves 21
+endpoints short by 914 ps in all on t13, against 54 endpoints and 8.0 ns
+without it.
+
+``scan_in``'s hold counts from the register nearest the mean clock arrival,
+which sign-off picks at each corner alone (at FF on t13 a descriptor
+register on group 4's ungated branch, 89 ps ahead of the lane counters'
+registers that the chains from ``scan_in[85]`` and ``[86]`` start in). The
+flow, which picks one register for both corners, had a counters' register and
+saw no miss; it now repairs ``scan_in``'s hold 60 ps ahead of its reference.
+The top's hold margin at global routing rose from 5 to 12 ps for the
+counters' paths and the partitions' outputs (flat timing -3.0 ps), and its
+slew margin from 20% to 35% (29 pins were up to 24% over the limit after
+routing in t13).
+
+Flat timing in capture
+----------------------
+
+Flat timing asked for the paths across a partition from every register to
+every register through the partition's pins, and in capture at FF on t13 it
+had not finished after 36 minutes. Through the pins alone (ports' paths
+included) it takes 4 s a partition. Capture at FF on t13 now reads hold
+-58.5 ps on all paths (the APB side into the core) and -0.3 and -3.0 ps
+across partitions 1 and 2, the same classes as function mode.

@@ -61,8 +61,11 @@ only SIGNOFF PASS is signed off), OpenROAD with its Python, Yosys with
 pytest and docutils. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`. Where `signoff` can't judge an item for this
 design, the item stays open with a reason that starts with `tool:` and an own
-check stands in: at present the IR drop in a 2 ns shift slot
-(`checks/shift_ir.py`).
+check stands in: at present the IR drop in the partition's 2 ns shift slot
+(`checks/shift_ir.py`), since `signoff` averages power over whole cycles of
+the mode's clock and the partition's shift clock pulses every 10 ns. The
+top's slots are whole cycles of its 2 ns test clock, and `signoff` judges
+them itself.
 
 ## Use
 
@@ -77,7 +80,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS, with its LEF and Liberty views |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay |
-| `make signoff` | every level to GDS, `signoff run` at each level and its shift-phase power and IR configuration, then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, shift-slot IR, the partition's timing view at its boundary); it takes several hours |
+| `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
 | `make shift-sim`, `check-targets`, `flat-timing`, `clock-slew`, `shift-ir` | the project's own checks on the latest databases (`CHECK_DB=6_final` for the final ones) |
 | `make boundary-timing` | the partition's timing view against its routed netlist and sign-off parasitics at SS and FF (`boundary-timing-catches` shows it failing on the typical view) |
