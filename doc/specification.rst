@@ -1067,9 +1067,9 @@ pins are its M6 straps.
 Top
 ~~~
 
-The top is about 640 x 166 um. The four partitions stand in a row at the north
-with channels of at most 10 um, which takes 4 x 150 + 3 x 10 = 630 um of the
-width. Their origins sit on a 0.432 um grid, a multiple of both the site
+The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`). The four partitions,
+142.02 x 113.94 um each, stand in a row at the north with channels of at most
+10 um, which takes 4 x 142.02 + 3 x 8.75 = 594.3 um of the width. Their origins sit on a 0.432 um grid, a multiple of both the site
 width and the M5 track pitch, so that the partitions' M5 pins fall on the
 top's tracks, and the channels come out at 8.75 um. The spine below them is about 48 um high, set by the event SRAMs (33.6
 um high) and by the descriptor pins on the west edge. Those are 392 pins on M4
@@ -1079,6 +1079,14 @@ and ``presetn``, are on the north edge and reach the spine through the channel
 between partitions 1 and 2 and on M7 over the partitions. Scan, test, ``clk``
 and ``rst_n`` are on the south edge. Signals route up to M7, and M8 and M9
 carry power.
+
+The two event SRAMs stand at the spine's centre, 22.8 um apart, with their pin
+edges facing each other across the ring's merge and the APB read side. They
+block M1 to M4 over 33.6 um of the spine's height, so the traffic between the
+spine's west and east halves crosses them on M6, or on M2 and M4 in the bands
+above and below them. The columns over each SRAM's width carry no cells, which
+keeps those bands' tracks for that traffic (runs t15 and t16, "Top clock
+network, test-mode hold and shift slots").
 
 The top adds M7 straps to the partitions' grid, leaving most M7 tracks to
 signals, and M8 and M9 straps under a bump array of 50 um pitch. The bumps

@@ -161,3 +161,66 @@ had not finished after 36 minutes. Through the pins alone (ports' paths
 included) it takes 4 s a partition. Capture at FF on t13 now reads hold
 -58.5 ps on all paths (the APB side into the core) and -0.3 and -3.0 ps
 across partitions 1 and 2, the same classes as function mode.
+
+Global routing of run t15
+-------------------------
+
+Run t15 took the new tree through global routing with no overflow after 18
+extra rounds, as t13 had, but setup repair began at -1,958.0 ps on 189
+endpoints and gave up at -1,410 ps with 21 left, the symptom of run t14. A
+copy of the stage that stopped before repair read -1,958.0 ps with the global
+routes' parasitics and -48.2 ps with the placement's, on the same netlist.
+The worst path ran from ``u_event_ring.rr[0]`` to
+``u_event_ring.ram_write_data[50]``, and 1,102 ps of it was one wire: net
+``_10850_``, from ``_27366_`` at (330.3, 44.6) to ``_27367_`` at (266.1,
+44.0), 64.7 um apart, routed over 817 um, west along the spine to x = 151,
+north through the channel to the die's north edge, east above the partitions
+to x = 445 and back down::
+
+   _27366_/Y (OA222x2)   140.2 fF   649.0 ps slew
+   _27367_/C             1102.4 ps of wire
+
+After the electrical repair, 143 nets were routed over three times their pins' span plus 60 um, the
+longest 2-pin ones all in the band between the event SRAMs' tops (y = 42.24
+um) and the partitions (47.52 um). Routing the whole design again from that
+state, rather than incrementally, made it worse (-6,149.8 ps, 523 s).
+
+The event SRAMs block M1 to M4 over 33.6 um of the spine's height, so
+everything that crosses them runs on M6 or on M2 and M4 in the bands above
+and below. The guides that crossed x = 282 um (over SRAM 0) counted 86, 89 and
+59 nets on M2, M4 and M6 in the upper band, 130, 147 and 100 in the lower
+one, and 372 on M6 over the SRAM; the derated capacity of M4 in the upper
+band is about 92 tracks. The placer had filled both bands with logic: between
+x = 240 and 390 um the upper band held 449 registers, 441 hold buffers and
+1,031 other cells, 45% of its area, whose pins took the same tracks. Three floorplans
+were tried from the same netlist and scripts, each taken to the same point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - extra rounds
+     - setup before repair (ps), routes / placement
+     - longest detour
+   * - t15 as run
+     - 18
+     - -1,958.0 / -48.2
+     - 817 um (2-pin, 64.7 um span)
+   * - SRAMs at the spine's south edge, one band of 10.7 um above them
+     - over 60, stopped
+     - not reached
+     - not reached
+   * - bands over each SRAM's width kept free of cells
+     - 12
+     - -92.8 / -18.9
+     - 274 um (a multi-pin net)
+   * - both
+     - 11
+     - -105.2 / -83.8
+     - 225 um (a multi-pin net)
+
+The third is in the floorplan now (``flow/scripts/floorplan_top.py``): a
+placement blockage over each event SRAM's width and its halo, from the core's
+south edge to the partitions, so that the bands carry the crossing traffic
+alone. Its worst path before repair is the core reset's fanout into clock
+gate enables, which setup repair buffers. Run t16 carries it.

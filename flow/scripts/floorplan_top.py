@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
 import openroad
+import odb
 from openroad import Design, Tech
 from floorplan_common import (BLOCK_GRID_X, MACRO_GRID_Y, ROW_HEIGHT, SITE_WIDTH, cell_area, check_macros, dbu, find_macro,
                               hold_channel, initialize, macro_box, microns, place_macro, place_pin_row,
@@ -70,6 +71,19 @@ check_macros(block)
 tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 for inst in event_rams:
     hold_channel(block, inst, halo, hold)
+
+# The event SRAMs block M1 to M4 over 33.6 of the spine's 47.5 um, so traffic
+# between the spine's west and east halves crosses them on M6 or in the two
+# bands above and below them. Logic placed in those bands took their tracks
+# for its own pins: global routing of run t15 detoured 2-pin nets there by up
+# to 817 um, around the partitions, and read -1,958 ps of setup on the event
+# ring's write data. With the bands over each SRAM's width kept free of cells,
+# a trial from the same netlist and scripts routed no net longer than 274 um
+# and read -93 ps before repair, on the core reset's paths to clock gate
+# enables. The SRAMs' columns stay open for routing alone.
+for inst in event_rams:
+    x0, y0, x1, y1 = macro_box(inst)
+    odb.dbBlockage_create(block, dbu(x0 - halo), dbu(core[1]), dbu(x1 + halo), dbu(partition_y))
 
 # pins
 ports = port_bits(block)
