@@ -19,8 +19,10 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # APB side keeps pclk alone and its bound to the core clock, as in function
 # mode; the capture constraints time the APB side on the test clock.
 set apb_clock_pin [get_pins -of_objects [get_nets apb_clk] -filter "direction == output"]
-# The global routing stage asks for the APB side's test clock below with
-# APB_TEST_CLOCK=1; it reads these constraints once, on the built tree.
+# A stage on the built tree may ask for the APB side's test clock below with
+# APB_TEST_CLOCK=1. The global routing stage no longer does (run t16, in
+# flow/flow.mk): with both corners in one session the clock's early latency
+# at the slow corner was neither corner's.
 set test_clock_at_mux [expr {![info exists ::timing_check] && [info exists ::env(APB_TEST_CLOCK)]}]
 if {$test_clock_at_mux} {
   # stopped at the mux output's loads, so that the clock below can count its
@@ -70,13 +72,14 @@ if {![info exists ::timing_check]} {
 # this clock and pclk together. With both corners in one session, this
 # clock's late latency takes the slow corner's delays up to the mux, about
 # 210 ps more than at FF on run t13's database and 700 ps on run t15's deeper
-# tree, while its early latency matched sign-off's within 1 ps on t13. The
-# paths into the core, which this clock launches, are repaired here. The
-# paths from the core into the APB side, which this clock captures, would be
-# repaired against that false late latency, so their hold is left to the
-# hold ECO on the routed database (flow/scripts/eco_hold.tcl), which reads
-# sign-off's own slacks at each corner: on t13 they were the 17 first stages
-# of the APB side's synchronizers, up to 24 ps short at FF.
+# tree, while its early latency matched sign-off's within 1 ps on t13. On
+# run t16's tree the early latency at the slow corner took the fast corner's
+# delays up to the mux (384.8 ps at both corners), and hold repair chased
+# -600 ps on the paths into the core. The hold of these paths in both
+# directions is therefore left to the hold ECO on the routed database
+# (flow/scripts/eco_hold.tcl), which reads sign-off's own slacks at each
+# corner; on t13 the paths into the APB side were the 17 first stages of its
+# synchronizers, up to 24 ps short at FF.
 if {$test_clock_at_mux} {
   create_generated_clock -name apb_test -source [get_ports clk] -master_clock [get_clocks clk] \
     -combinational -add $apb_clock_pin

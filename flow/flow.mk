@@ -176,11 +176,21 @@ rl_partition_GDS := $(CELL_GDS)
 powassan_rl_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_ROOT)/rl_partition/rl_partition.lef
 powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 
-# The top's tree stage mends its clock network with procedures of its own,
-# and its global routing stage repairs hold with the APB side on the test
-# clock too (constraints/powassan_rl.flow.sdc).
+# The top's tree stage mends its clock network with procedures of its own.
+# Its global routing stage could also repair hold with the APB side on the
+# test clock (APB_TEST_CLOCK=1, constraints/powassan_rl.flow.sdc), but with
+# both corners in one session that clock's early latency at the slow corner
+# takes the fast corner's delays up to the clock mux (384.8 ps at both
+# corners on run t16's tree). Hold repair then started at -600.5 ps on
+# target_request to tick_divider and added 4,364 cells, against 3,007
+# without that clock. The APB side's test-mode hold is left to the hold ECO,
+# which reads sign-off's own slacks at each corner. Without that clock too,
+# the incremental global route after hold repair did not end within 45
+# minutes (with it, within an hour), and a global route from the start there
+# ended with 389 gcells over capacity, all within 20 um of the west edge,
+# where the descriptor ports' hold buffers stand (runs/closure_t15.rst).
 powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_network.tcl
-powassan_rl_GRT_ENV := APB_TEST_CLOCK=1
+powassan_rl_GRT_ENV :=
 # Each level's final database: the partition's is the filled and extracted
 # route, the top's that of the hold ECO on it (flow/scripts/eco_hold.tcl).
 rl_partition_FINAL := 6_final
