@@ -462,7 +462,7 @@ Partition timing view
 ``make boundary-timing`` compares the partition's timing view with the
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
-over 3 ps or a missing path. In run p6 every judged figure agrees within
+over 3 ps or a missing path. In run p10 every judged figure agrees within
 0.7 ps at both corners. ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
@@ -471,21 +471,21 @@ arcs but not its setup and hold values, and its one clock-to-output value an
 edge is the latest arrival. A chip that times the block through the partition
 view is therefore optimistic at the partition's boundary.
 
-.. list-table:: The partition's boundary at SS, view against the routed partition with 5% OCV (run p6)
+.. list-table:: The partition's boundary at SS, view against the routed partition with 5% OCV (run p10)
    :header-rows: 1
 
    * - figure
      - view (ps)
      - routed, with OCV (ps)
    * - ``time_now[0]`` setup margin
-     - -19.7
-     - -1.9
+     - -17.9
+     - 2.2
    * - ``desc_valid[0]`` hold margin
-     - 33.6
-     - 51.5
+     - 68.3
+     - 86.8
    * - ``clk`` to ``verdict_valid[0]``, earliest
-     - 385.2, or 365.9 after the top's derate
-     - 354.9
+     - 388.5, or 369.1 after the top's derate
+     - 357.3
 
 Flat timing with the partition netlists in the top covers these paths, and
 in run t9 the paths across each partition's boundary pass in every mode at
@@ -512,10 +512,10 @@ the same measure.
 Known misses
 ------------
 
-The partition signs off (run p6). The top's sign-off fails (run t9), and its
-misses at the ports and in test mode bear on integration. The constraints
-since run t9 cut the inputs that the tester holds still, under the tester
-rules above, and the next run's sign-off judges them that way.
+The partition signs off (run p10). The top's sign-off fails (run t13, the
+last routed top), and its misses at the ports and in test mode bear on
+integration. The runs after t13 did not reach routing (records "Top clock
+network, test-mode hold and shift slots").
 
 .. list-table::
    :header-rows: 1
@@ -526,43 +526,30 @@ rules above, and the next run's sign-off judges them that way.
      - limit
      - run
    * - setup, function mode, SS
-     - -36.2 ps on 50 descriptor inputs, whose ingress registers sit up to
-       463 um from the west edge
+     - -19.2 ps on one event ring path (``u_event_ring.rr[2]`` to
+       ``ram_write_data[33]``)
      - 0
-     - t9
+     - t13
    * - hold, function mode, FF
-     - -9.5 ps on two event ring scan hops
+     - -37.6 ps on 72 paths from ``scan_in[85]`` and ``scan_in[86]`` into
+       the lane counters' chains
      - 0
-     - t9
-   * - removal in shift, SS
-     - -444.7 ps from ``rst_n`` and -407.7 ps from ``presetn`` to their
-       synchronizers
+     - t13
+   * - hold in shift and capture, FF
+     - -58.5 ps from the APB side's ``target_request`` registers into the
+       core's ``event_enable`` registers (159 and 163 endpoints)
      - 0
-     - t9
-   * - hold in shift, SS
-     - -391.3 ps from ``apb_pwdata`` and other held functional inputs, and
-       -92.1 ps from ``scan_in`` into the partitions
-     - 0
-     - t9
-   * - removal and hold in capture, SS
-     - -108.6 ps from ``rst_n``, -101.3 ps from ``scan_in`` into the APB
-       domain, -55.2 ps from ``apb_pwdata``
-     - 0
-     - t9
+     - t13
    * - clock slew
-     - 401.7 ps at the partitions' ``clk`` pins, SS
+     - 199.0 ps at SS on the net from group 4's gate to the root of its
+       tree (105 pins over); 114.8 ps at TT on 8 event ring registers
      - 60 ps
-     - t9
-   * - clock slew in the partition
-     - 60.5 ps on two pins of the ``clk`` port net, SS
-     - 60 ps
-     - p6
+     - t13
    * - signal slew
-     - 103 pins over the limit at SS, worst 1.2 ns at the group gates' test
-       enables
+     - 29 pins over the limit at SS, worst 395.7 ps
      - 320 ps
-     - t9
+     - t13
    * - port skew
-     - 82 ps at ``desc_time_now[6]``
+     - 56.7 ps at SS, the egress FIFO registers on group 4's ungated branch
      - 56 ps
-     - t9
+     - t13

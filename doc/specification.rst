@@ -1190,6 +1190,45 @@ registers take the edge 40 to 60 ps after the partitions', since the top's
 deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
 then misses by 0.3 and 3.0 ps in flat timing at FF, a listed miss.
 
+From run t15 on, the tree stage mends the builder's network before any
+repair: each leaf buffer moves to the centre of its registers, registers
+beyond 55 um of their leaf buffer take a copy of it, every clock net whose
+buffers, gates or blocks stand beyond 50 um of its driver gets the same
+number of repeaters to each of them, and the leaves that gained less than
+the 95th percentile from the repeaters get BUFx4 delay buffers, so that the
+builder's balance stands. The arrivals at the tree stage of run t16, at SS
+with the flow's estimate of the wires, in ps from the ``clk`` pin:
+
+.. list-table:: Clock branches of the top at the tree stage (run t16, SS, flow estimate)
+   :header-rows: 1
+
+   * - branch
+     - gate clock pin
+     - partition ``clk`` pin or registers
+   * - group 0 (``u_partition0``)
+     - 786.6
+     - 894.4
+   * - group 1 (``u_partition1``)
+     - 865.0
+     - 930.1
+   * - group 2 (``u_partition2``)
+     - 913.3
+     - 957.1
+   * - group 3 (``u_partition3``)
+     - 830.8
+     - 916.5
+   * - group 4 (top), ungated registers
+     - 299.0
+     - 868.9 to 1,102.1 (median 962.4)
+   * - group 4 (top), gated registers
+     - 299.0
+     - 875.8 to 1,165.0 (median 987.0)
+
+The partitions add their insertion (177.6 to 234.2 ps at SS, run p10). The
+branches' means meet, but group 4's registers spread over about 250 ps, and
+the hold buffers that the spread costs are the open item of run t16 (record
+"Top clock network, test-mode hold and shift slots").
+
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival
 at the port registers. The descriptor registers and the ``desc_ready`` and

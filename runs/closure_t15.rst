@@ -224,3 +224,76 @@ placement blockage over each event SRAM's width and its halo, from the core's
 south edge to the partitions, so that the bands carry the crossing traffic
 alone. Its worst path before repair is the core reset's fanout into clock
 gate enables, which setup repair buffers. Run t16 carries it.
+
+Run t16
+-------
+
+Run t16 took the floorplan with the SRAMs' columns free through the same
+scripts. Its tree stage matched the trial (setup -8.4 ps, hold -185.7 ps
+after repair), but the clock network needed 403 repeaters and 501 delay
+buffers (174 and 689 in t15), since the placer spread the spine's logic
+wider, and hold repair at the tree put in 2,301 buffers (566 in t15).
+
+The flow's timer read group 4's registers' clock at SS, below group 4's gate
+through buffers alone (725 registers) and behind a clock gate (3,371), as::
+
+   ungated   868.9 to 1,102.1 ps, median 962.4
+   gated     875.8 to 1,165.0 ps, median 987.0
+
+The two means agree (a check added to the tree stage for this measured 1,070.9
+and 1,070.5 ps before repair, and was left out again since it had nothing to
+do), but each set spreads over about 250 ps, and hold repair delays every
+path from an early register into a late one: at global routing with its
+routes' parasitics the worst at FF were the chains from ``scan_in[75]`` into
+the lane counters (-174.4 ps), the egress FIFOs' inputs (-162.9 ps) and the
+event ring's ``event_lost`` into the counters' chains (-101.5 ps, launched
+at 549.1 ps and captured at 732.5 ps). The spread is the builder's own, plus
+the 58 ps that the repeaters and delay buffers leave (105.0 to 163.1 ps from
+the builder's arrivals).
+
+Global routing then ran twice from the same tree:
+
+- With the APB side's test clock defined for hold repair (as in t15), repair
+  started at -600.5 ps on ``target_request[14]`` to ``tick_divider[14]``. The
+  clock mux takes group 4's clock from a leaf net of the gated tree at 384.8
+  ps at FF, 200 ps ahead of the core registers that the APB registers drive
+  in test mode (-195.8 ps of hold at FF before repair). At SS the flow
+  times the tap with the fast corner's delays up to the mux and the slow
+  corner's below it, against the slow corner's capture (-499.1 ps), a
+  figure of neither corner. Repair added 4,364 cells, and the incremental
+  global route after it had not ended after an hour; the run was stopped.
+- Without it, repair added 3,007 cells and stopped at -120.8 ps on 107
+  endpoints (``u_egress.gen_lane[0].u_fifo.write_pointer[0]``), which it
+  cannot delay further without breaking their setup (RSZ-0064), and the
+  incremental route after it had not ended after 45 minutes either.
+- A copy that routed again from the start after hold repair, instead of
+  incrementally, ended after 23 minutes with 389 gcells over capacity
+  (GRT-0116), every one within 20 um of the west edge, where the
+  descriptor registers and the hold buffers of the descriptor ports stand.
+  Run t11 had overflowed there for the registers alone, before they took a
+  column each.
+
+The flow's global routing stage no longer defines the APB side's test clock
+(``flow/flow.mk``); that hold goes to the hold ECO, which reads sign-off's
+slacks at each corner. Run t16 stopped at global routing, and no top after
+t13 has been routed. What stops it is the number of hold buffers, which
+comes from the spread of group 4's tree, not the routing of the spine.
+
+The hold buffers of t16's tree stage, by ``make hold-buffers``'s classes
+(``flow/scripts/hold_buffers.py`` on its database; those named ``hold`` by
+every repair up to the tree, 6,005 of its 29,184 cells)::
+
+   class             buffers   share  paths
+   scan hops          1505.1   25.1%    741   same root 593, from scan ports 501, different roots 411
+   SRAM inputs         646.0   10.8%    257
+   gated branches     1637.7   27.3%   1421   different roots 1638
+   crossings            18.0    0.3%     16
+   ports              1897.5   31.6%   1098   from input ports 1548, to block inputs 322
+   other               300.7    5.0%    290
+
+Run t13 had 4,978 after global routing. Global routing of t16 adds about
+3,000 more. The ports' class (the descriptor inputs and the inputs of the
+partitions) and the gated branches' are the tree's spread seen from each
+side; the next round balances the leaves to a common arrival, not only to the
+builder's, and hangs the clock mux's group 4 input, like the SRAM clock pins,
+on the net whose arrival brings the APB registers level with the core's.

@@ -340,3 +340,26 @@ this table give each run's cause and fix.
      - 27,125
      - 3,794
      - `Closure <closure.rst>`__
+   * - t15
+     - powassan_rl
+     - global route, stopped (setup repair on nets detoured around the
+       spine's SRAM bands)
+     - -1,410.5
+     - -42,119.6
+     - not reached
+     - 0 (18 rounds)
+     - not run
+     - 28,493
+     - n/a
+     - `Top clock network <closure_t15.rst>`__
+   * - t16
+     - powassan_rl
+     - global route, stopped (389 gcells over at the west edge after hold repair)
+     - +1.2
+     - 0
+     - -120.8 (flow, after repair)
+     - 0 before repair (13 rounds), 389 after hold repair
+     - not run
+     - 31,991
+     - n/a
+     - `Top clock network <closure_t15.rst>`__

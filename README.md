@@ -20,14 +20,21 @@ and the egress registers at the east edge (cyan).*
 **Status: not signed off.** Both levels are at full size and routed to GDS.
 The partition signs off (SIGNOFF PASS, run p10) in function, shift and
 capture, with power and IR for the attack workload and the shift phase, and
-its own clock slew check passes at SS and FF. The top (run t13, with p10's
-views) routes without violation and passes DRC, LVS, IR, crossings,
-equivalence and the function checks, but misses setup by 19.2 ps on one
-endpoint, hold by up to 58.5 ps at FF (72 scan-input paths in function mode,
-and in shift and capture the APB-side registers into the core's, which
-function mode times as a crossing), data slew on 29 pins, port skew by 0.7 ps
-and clock slew at TT on 8 event ring registers. Every miss is listed below and
-in `signoff/pending` with its figure and cause.
+its own clock slew check passes at SS and FF; a rebuild from an empty build
+folder in the latest round gave the same sign-off figures (SIGNOFF PASS,
++10.6 ps setup, +5.7 ps hold, 15.02 mW). The last routed top is run t13
+(with p10's views): it routes without violation and passes DRC, LVS, IR,
+crossings, equivalence and the function checks, but misses setup by 19.2 ps
+on one endpoint, hold by up to 58.5 ps at FF, data slew on 29 pins, port skew
+by 0.7 ps and clock slew. The rounds after it (runs t15 and t16,
+`runs/closure_t15.rst`) rebuilt the top's clock network after the tree
+builder and kept the event SRAMs' columns free of cells, which ended the
+global router's detours across the spine, but the new tree leaves about 250
+ps of spread within group 4's registers: the top holds about 9,000 hold
+buffers (6,005 after the tree, about 3,000 more at global routing), repair
+stops at -120.8 ps on the egress FIFOs' inputs, global routing then
+overflows at the west edge, and no top after t13 has been routed. Every miss is listed below and in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -46,7 +53,7 @@ in `signoff/pending` with its figure and cause.
 | IR drop, top | 1.9% | 1.27% signed off at 70.4 mW (each partition at 15.02 mW) | t13 |
 | clock slew | 60 ps | partition 52.0 ps at SS, 31.2 ps at FF; top 199.0 ps at SS on the root net of group 4's tree (105 pins over), the partitions' clock pins within the limit | p10, t13 |
 | DRC and LVS | clean | both levels clean (no marker beyond a stock block's), the top judged on its GDS with p10's partition | p10, t13 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 27,437 at the top after global routing, 97,133 in the block against about 101,000; hold buffers 1,641 a partition and 4,978 at the top (4,557 and 7,965 before) | p10, t13 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 27,437 at the top after global routing, 97,133 in the block against about 101,000; hold buffers 1,641 a partition and 4,978 at the top (4,557 and 7,965 before); run t16's tree stage has 6,005 of its 29,184 cells as hold buffers | p10, t13, t16 |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (28 checks, the shift-slot IR by the own check); top FAIL (slack, electrical, clocks) | p10, t13 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
@@ -108,21 +115,34 @@ reruns only when the content of its inputs changes.
 ## Open items
 
 Each stands in `signoff/pending` with its figure. The records are in
-`runs/closure.rst`.
+`runs/closure.rst` (runs up to t14) and `runs/closure_t15.rst` (t15, t16).
 
 - Top setup: -19.2 ps on one event ring path (`u_event_ring.rr[2]` to
-  `ram_write_data[33]`). The descriptor inputs, which missed by 36 ps in run
-  t9, now meet timing with their registers fixed at the west edge.
+  `ram_write_data[33]`, run t13). The descriptor inputs, which missed by 36
+  ps in run t9, meet timing with their registers fixed at the west edge.
 - Top hold at FF in function mode: -37.6 ps on 72 paths from `scan_in[85]`
-  and `scan_in[86]` into group 4 chains in the lane counters, whose gated
-  branches take the clock later than the mean arrival that the test ports'
-  budget counts from.
+  and `scan_in[86]` into group 4 chains in the lane counters (run t13), whose
+  gated branches take the clock later than the mean arrival that the test
+  ports' budget counts from. The global routing stage now repairs
+  `scan_in`'s hold 60 ps ahead of its reference.
 - Top hold at FF in shift and capture: -58.5 ps on paths from the APB-side
-  `target_request` registers into the core's `event_enable` registers. In test
-  mode both take group 4's clock, the APB side through the clock multiplexer,
-  while function mode times these paths as a crossing, so the flow's hold
-  repair never sees them. The fix is a hold repair under the test-mode
-  constraints, not yet in the flow.
+  `target_request` registers into the core's `event_enable` registers (run
+  t13). In test mode the APB side takes group 4's clock through the clock
+  multiplexer, from a leaf net 200 ps at FF ahead of the core registers on
+  run t16's tree. Defining that clock for the flow's hold repair failed (the
+  flow times it with the fast corner's delays at the slow corner; run t16),
+  so these paths go to the hold ECO on the routed top
+  (`flow/scripts/eco_hold.tcl`, from sign-off's own slacks), which routed
+  757 buffers on a copy of t13 without violation but has not yet been signed
+  off. The cause, the tap's place on the tree, is not yet mended.
+- Top clock tree (run t16): group 4's registers spread over about 250 ps at
+  SS on each side of its clock gates (ungated 868.9 to 1,102.1 ps, gated
+  875.8 to 1,165.0 ps), so the top holds 6,005 hold buffers after the tree
+  (4,978 after global routing in t13), global routing adds about 3,000, and
+  repair stops at -120.8 ps on 107 endpoints at the egress FIFOs' inputs,
+  which it cannot delay without breaking their setup. Routed again after that
+  repair, 389 gcells within 20 um of the west edge, where the descriptor
+  ports' hold buffers stand, are over capacity.
 - Top slew: 29 data pins over 320 ps at SS (worst 395.7 ps) after detailed
   routing; clock slew 199.0 ps at SS on the net from group 4's gate to the
   root of its tree (105 pins over 60 ps in all) and 114.8 ps at TT on 8
@@ -133,9 +153,12 @@ Each stands in `signoff/pending` with its figure. The records are in
 - Top port skew: 56.7 ps against 56 ps at SS, the egress FIFO registers on
   group 4's ungated branch. A trial that delayed their clock (run t14) broke
   global routing and was dropped.
-- Shift-slot IR: `signoff` averages power over whole clock cycles, and a
-  group's clock in shift pulses every 10 ns, so it can't judge the 2 ns slot.
-  `checks/shift_ir.py` bounds the slot by five times the shift phase's drop.
+- Shift-slot IR at the partition: `signoff` ties power to whole cycles of
+  the mode's clock, and the partition's group clock in shift pulses every 10
+  ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
+  times the shift phase's drop (0.30% of 0.5%, run p10). The top's slots are
+  whole cycles of its 2 ns test clock and `signoff` judges them (on run t13's
+  database 1.59% and 0.54% of 1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list.
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
   `!test_mode` stuck at 1 in the group enables (run f2, and `make
