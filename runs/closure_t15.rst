@@ -247,9 +247,18 @@ path from an early register into a late one: at global routing with its
 routes' parasitics the worst at FF were the chains from ``scan_in[75]`` into
 the lane counters (-174.4 ps), the egress FIFOs' inputs (-162.9 ps) and the
 event ring's ``event_lost`` into the counters' chains (-101.5 ps, launched
-at 549.1 ps and captured at 732.5 ps). The spread is the builder's own, plus
-the 58 ps that the repeaters and delay buffers leave (105.0 to 163.1 ps from
-the builder's arrivals).
+at 549.1 ps and captured at 732.5 ps). The spread is the builder's own. A
+copy of the tree stage that stopped right after the builder, before any
+repeater or delay buffer, read at SS::
+
+   ungated   864.8 to 1,156.5 ps, median 990.6
+   gated     909.4 to 1,081.8 ps, median 964.0
+   leaves    813.5 to 1,024.3 ps from the 10th to the 90th percentile (255)
+
+The repeaters and delay buffers after it move each leaf by 105.0 to 163.1 ps,
+within 58 ps of one another, so they neither make nor mend the spread. The
+builder's ungated registers reach from the descriptor registers at the west
+edge, 316 um from group 4's gate, to the egress registers at the east edge.
 
 Global routing then ran twice from the same tree:
 
