@@ -301,7 +301,19 @@ every repair up to the tree, 6,005 of its 29,184 cells)::
    other               300.7    5.0%    290
 
 Run t13 had 4,978 after global routing. Global routing of t16 adds about
-3,000 more. The ports' class (the descriptor inputs and the inputs of the
+3,000 more.
+
+A trial of the tree stage on t16's placement brought each of group 4's 326
+leaf buffers up to the 90th percentile of their arrivals with BUFx4 delay
+buffers after the repeaters (1,315 of them). The leaves then stood within
+1,135.5 to 1,195.3 ps at SS (918.5 to 1,195.3 before), and hold repair at the
+tree put in 527 buffers instead of 2,301. But group 4's registers moved about
+150 ps later against the partitions' ``clk`` pins and the ports' reference,
+which the trunk had balanced before: input setup fell to -83.6 ps
+(``desc_valid[3]`` to the ingress credits), hold before repair to -282.9 ps
+on 2,910 endpoints, and repair stopped at -154.5 ps. Leaf balance has to come
+with the trunk balanced again to group 4's new arrival, so the trial was not
+kept. The ports' class (the descriptor inputs and the inputs of the
 partitions) and the gated branches' are the tree's spread seen from each
 side; the next round balances the leaves to a common arrival, not only to the
 builder's, and hangs the clock mux's group 4 input, like the SRAM clock pins,
