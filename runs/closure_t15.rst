@@ -318,3 +318,18 @@ partitions) and the gated branches' are the tree's spread seen from each
 side; the next round balances the leaves to a common arrival, not only to the
 builder's, and hangs the clock mux's group 4 input, like the SRAM clock pins,
 on the net whose arrival brings the APB registers level with the core's.
+
+The SRAM clock taps
+-------------------
+
+A check written for the tree trials above first found 11 of group 4's
+registers where there are over 4,000: it matched the registers that the
+timer lists against the database's names, and the database keeps the escaped
+brackets of names such as ``apb_prdata\[0\]$_SDFF_PN0_`` that the timer
+drops. ``register_mean_arrival`` in ``flow/scripts/macro_clock.tcl``, which
+places each SRAM's clock tap at its registers' mean arrival, matches the same
+way: on the tree stages' databases it counts 98 of the partition's 2,478
+registers (run p10) and 26 of the top's 4,355 (run t16). Its taps therefore
+aim at the mean of a few registers. The partition signs off with them; the
+fix, taking the registers from the database as the trial's check does, changes
+both levels' trees and waits for the next round.

@@ -166,6 +166,13 @@ Each stands in `signoff/pending` with its figure. The records are in
   can't run on sign-off's scan netlists and stays out of sign-off's bench
   list. The event SRAM's write clock inverted cannot be seen at any port in
   zero-delay RTL; the argument is in `runs/function_checks.rst`.
+- The SRAM clock taps of both levels (`flow/scripts/macro_clock.tcl`) aim
+  at the mean clock arrival of the registers on the SRAM's tree, but that
+  mean matches registers by name between the database and the timer, and
+  every name with an escaped bracket misses: it counts 98 of the partition's
+  2,478 registers and 26 of the top's 4,355 (runs p10 and t16). The
+  partition signs off with its taps as they are; the next tree stage of
+  either level should take the registers from the database.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
 - `make signoff` was not run whole from a clean checkout in this round: the
