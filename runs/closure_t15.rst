@@ -232,7 +232,9 @@ Run t16 took the floorplan with the SRAMs' columns free through the same
 scripts. Its tree stage matched the trial (setup -8.4 ps, hold -185.7 ps
 after repair), but the clock network needed 403 repeaters and 501 delay
 buffers (174 and 689 in t15), since the placer spread the spine's logic
-wider, and hold repair at the tree put in 2,301 buffers (566 in t15).
+wider. Hold repair at the tree reported 2,301 buffers (RSZ-0032; 566 in
+t15), but its database holds 6,005 cells named as hold buffers, none from an
+earlier stage, so the repair's own count falls short of what it inserts.
 
 The flow's timer read group 4's registers' clock at SS, below group 4's gate
 through buffers alone (725 registers) and behind a clock gate (3,371), as::
@@ -307,7 +309,7 @@ A trial of the tree stage on t16's placement brought each of group 4's 326
 leaf buffers up to the 90th percentile of their arrivals with BUFx4 delay
 buffers after the repeaters (1,315 of them). The leaves then stood within
 1,135.5 to 1,195.3 ps at SS (918.5 to 1,195.3 before), and hold repair at the
-tree put in 527 buffers instead of 2,301. But group 4's registers moved about
+tree reported 527 buffers instead of 2,301 (by the same count). But group 4's registers moved about
 150 ps later against the partitions' ``clk`` pins and the ports' reference,
 which the trunk had balanced before: input setup fell to -83.6 ps
 (``desc_valid[3]`` to the ingress credits), hold before repair to -282.9 ps
