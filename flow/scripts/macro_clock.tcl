@@ -51,10 +51,6 @@ proc ungated_tree_nets {root} {
 # Mean arrival of the register clock pins below a root net, through buffers
 # and clock gates
 proc register_mean_arrival {root macros} {
-  set registers {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set registers [get_full_name $pin] 1
-  }
   set arrivals {}
   set seen {}
   set nets [list $root]
@@ -71,10 +67,10 @@ proc register_mean_arrival {root macros} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master]} {
         lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {$master ni $macros} {
-        set name [$inst getName]/[[$iterm getMTerm] getName]
-        if {[dict exists $registers $name]} {
-          set arrival [get_property [get_pins $name] arrival_max_rise]
+      } elseif {$master ni $macros && [[$inst getMaster] isSequential]} {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+          set arrival [get_property $pin arrival_max_rise]
           if {[string is double -strict $arrival]} {
             lappend arrivals $arrival
           }
