@@ -462,8 +462,8 @@ Partition timing view
 ``make boundary-timing`` compares the partition's timing view with the
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
-over 3 ps or a missing path. In run p10 every judged figure agrees within
-0.7 ps at both corners. ``make boundary-timing-catches`` shows the check
+over 3 ps or a missing path. In run p11 every judged figure agrees within
+0.5 ps at both corners. ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
 The view is written without OCV. The top's derates scale its clock-to-output
@@ -471,21 +471,21 @@ arcs but not its setup and hold values, and its one clock-to-output value an
 edge is the latest arrival. A chip that times the block through the partition
 view is therefore optimistic at the partition's boundary.
 
-.. list-table:: The partition's boundary at SS, view against the routed partition with 5% OCV (run p10)
+.. list-table:: The partition's boundary at SS, view against the routed partition with 5% OCV (run p11)
    :header-rows: 1
 
    * - figure
      - view (ps)
      - routed, with OCV (ps)
    * - ``time_now[0]`` setup margin
-     - -17.9
-     - 2.2
+     - -30.4
+     - -10.0
    * - ``desc_valid[0]`` hold margin
-     - 68.3
-     - 86.8
+     - 77.1
+     - 96.1
    * - ``clk`` to ``verdict_valid[0]``, earliest
-     - 388.5, or 369.1 after the top's derate
-     - 357.3
+     - 396.2, or 376.4 after the top's derate
+     - 364.0
 
 Flat timing with the partition netlists in the top covers these paths, and
 in run t9 the paths across each partition's boundary pass in every mode at
@@ -512,7 +512,7 @@ the same measure.
 Known misses
 ------------
 
-The partition signs off (run p10). The top's sign-off fails (run t13, the
+The partition signs off (run p11). The top's sign-off fails (run t13, the
 last routed top), and its misses at the ports and in test mode bear on
 integration. The runs after t13 did not reach routing (records "Top clock
 network, test-mode hold and shift slots").

@@ -332,6 +332,18 @@ drops. ``register_mean_arrival`` in ``flow/scripts/macro_clock.tcl``, which
 places each SRAM's clock tap at its registers' mean arrival, matches the same
 way: on the tree stages' databases it counts 98 of the partition's 2,478
 registers (run p10) and 26 of the top's 4,355 (run t16). Its taps therefore
-aim at the mean of a few registers. The partition signs off with them; the
-fix, taking the registers from the database as the trial's check does, changes
-both levels' trees and waits for the next round.
+aim at the mean of a few registers.
+
+The mean now takes every sequential cell on the SRAM's tree from the
+database and asks the timer for its pin by the database's name, which the
+timer accepts. Partition run p11 is p10's scripts with that alone. Its
+registers' mean at the tree stage is 234.5 ps at SS where p10's few
+registers gave 240.8 ps, and the SRAMs' taps move by up to 15.6 ps::
+
+   run   sign-off   setup (SS)   hold (FF)   power (func)   shift slot IR   clock slew SS / FF
+   p10   PASS       +10.6 ps     +5.7 ps     15.02 mW       0.30%           52.0 / 31.2 ps
+   p11   PASS       +19.8 ps     +6.9 ps     15.00 mW       0.33%           49.4 / 31.2 ps
+
+Its timing view agrees with the routed partition within 3 ps at SS and FF
+(``make boundary-timing``), and it has 17,424 cells after global routing,
+as p10 has. The top has not been built again with p11's views.

@@ -363,3 +363,14 @@ this table give each run's cause and fix.
      - 31,991
      - n/a
      - `Top clock network <closure_t15.rst>`__
+   * - p11
+     - rl_partition
+     - sign-off, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 17,424
+     - 2,537
+     - `Top clock network <closure_t15.rst>`__

@@ -18,11 +18,12 @@ lane counters (olive), the descriptor registers in columns at the west edge
 and the egress registers at the east edge (cyan).*
 
 **Status: not signed off.** Both levels are at full size and routed to GDS.
-The partition signs off (SIGNOFF PASS, run p10) in function, shift and
+The partition signs off (SIGNOFF PASS, run p11) in function, shift and
 capture, with power and IR for the attack workload and the shift phase, and
-its own clock slew check passes at SS and FF; a rebuild from an empty build
-folder in the latest round gave the same sign-off figures (SIGNOFF PASS,
-+10.6 ps setup, +5.7 ps hold, 15.02 mW). The last routed top is run t13
+its own clock slew, shift-slot IR and timing-view checks pass at SS and FF.
+Run p11 differs from p10 only in the SRAM clock taps, which now aim at the
+mean of all their registers (+19.8 ps setup and +6.9 ps hold, against +10.6
+and +5.7 ps). The last routed top is run t13
 (with p10's views): it routes without violation and passes DRC, LVS, IR,
 crossings, equivalence and the function checks, but misses setup by 19.2 ps
 on one endpoint, hold by up to 58.5 ps at FF, data slew on 29 pins, port skew
@@ -40,21 +41,21 @@ figure and cause.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +10.6 ps signed off; top -19.2 ps signed off (1 of 9,571 endpoints) | p10 at b8526c3, t13 at 2c43752 |
-| hold, slow and fast corners | no violation | partition +5.7 ps at FF (signed off); top -37.6 ps at FF in function mode (72 endpoints), -58.5 ps in shift and capture (159 and 163) | p10, t13 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps signed off; top -19.2 ps signed off (1 of 9,571 endpoints) | p11 at 8702de8, t13 at 2c43752 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF (signed off); top -37.6 ps at FF in function mode (72 endpoints), -58.5 ps in shift and capture (159 and 163) | p11, t13 |
 | throughput | 2,380.8 Mpps | 2,380.95 Mpps (testbench run `attack`) | f1 at 222531b |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | partition 17.4%, top 9.3% after global routing | p10, t13 |
-| partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p10 |
+| SLVT share | at most 25% of cells | partition 17.4%, top 9.3% after global routing | p11, t13 |
+| partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
 | top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13 |
 | scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | signed off (15.02 mW, SRAMs at the specification's figures) | p10 |
-| IR drop, partition, shift slot | 0.5% | 0.061% over the shift phase (2.84 mW), at most 0.30% in a 2 ns slot (five times the phase) | p10 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | signed off (15.00 mW, SRAMs at the specification's figures) | p11 |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.33% in a 2 ns slot (five times the phase) | p11 |
 | IR drop, top | 1.9% | 1.27% signed off at 70.4 mW (each partition at 15.02 mW) | t13 |
-| clock slew | 60 ps | partition 52.0 ps at SS, 31.2 ps at FF; top 199.0 ps at SS on the root net of group 4's tree (105 pins over), the partitions' clock pins within the limit | p10, t13 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's), the top judged on its GDS with p10's partition | p10, t13 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 27,437 at the top after global routing, 97,133 in the block against about 101,000; hold buffers 1,641 a partition and 4,978 at the top (4,557 and 7,965 before); run t16's tree stage has 6,005 of its 29,184 cells as hold buffers | p10, t13, t16 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (28 checks, the shift-slot IR by the own check); top FAIL (slack, electrical, clocks) | p10, t13 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 199.0 ps at SS on the root net of group 4's tree (105 pins over), the partitions' clock pins within the limit | p11, t13 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's): the partition in p11, the top judged on its GDS with p10's partition | p11, t13 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition (p10 and p11) and 27,437 at the top after global routing, 97,133 in the block against about 101,000; hold buffers 1,641 a partition and 4,978 at the top (4,557 and 7,965 before); run t16's tree stage has 6,005 of its 29,184 cells as hold buffers | p10, t13, t16 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (28 checks, the shift-slot IR by the own check); top FAIL (slack, electrical, clocks) | p11, t13 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -156,7 +157,7 @@ Each stands in `signoff/pending` with its figure. The records are in
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
   the mode's clock, and the partition's group clock in shift pulses every 10
   ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
-  times the shift phase's drop (0.30% of 0.5%, run p10). The top's slots are
+  times the shift phase's drop (0.33% of 0.5%, run p11). The top's slots are
   whole cycles of its 2 ns test clock and `signoff` judges them (on run t13's
   database 1.59% and 0.54% of 1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list.
@@ -166,17 +167,15 @@ Each stands in `signoff/pending` with its figure. The records are in
   can't run on sign-off's scan netlists and stays out of sign-off's bench
   list. The event SRAM's write clock inverted cannot be seen at any port in
   zero-delay RTL; the argument is in `runs/function_checks.rst`.
-- The SRAM clock taps of both levels (`flow/scripts/macro_clock.tcl`) aim
-  at the mean clock arrival of the registers on the SRAM's tree, but that
-  mean matches registers by name between the database and the timer, and
-  every name with an escaped bracket misses: it counts 98 of the partition's
-  2,478 registers and 26 of the top's 4,355 (runs p10 and t16). The
-  partition signs off with its taps as they are; the next tree stage of
-  either level should take the registers from the database.
+- The SRAM clock taps (`flow/scripts/macro_clock.tcl`) aimed at the mean
+  clock arrival of a few of their registers, since the mean matched names
+  between the database and the timer and missed every escaped bracket (98 of
+  the partition's 2,478 registers, 26 of the top's 4,355). The partition's
+  taps are mended in run p11; the top's tree has not been built again since.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
 - `make signoff` was not run whole from a clean checkout in this round: the
-  partition (p10) and the top (t13) were signed off and checked on their
+  partition (p11) and the top (t13) were signed off and checked on their
   databases from the committed scripts, one level at a time. The top's full
   run judged the test-mode constraints of its commit; its slack, sdc,
   constrained and exceptions checks were run again with the constraints of
