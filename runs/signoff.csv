@@ -15,15 +15,15 @@ rl_partition,bench_group4_slot_start_ns,17240.4
 rl_partition,bench_mpps,2380.95
 rl_partition,bench_shift_end_ns,17832.7
 rl_partition,bench_shift_start_ns,16632.7
-rl_partition,cell_area_um2,2537.34
+rl_partition,cell_area_um2,2537.17
 rl_partition,core_area_um2,15633.6
 rl_partition,die_area_um2,16181.8
 rl_partition,excepted_endpoints,0
 rl_partition,exceptions,3
-rl_partition,hold_slack_ns,0.005727
+rl_partition,hold_slack_ns,0.006866
 rl_partition,period_ns,1.12
-rl_partition,power_mw,15.0218
-rl_partition,setup_slack_ns,0.010564
+rl_partition,power_mw,14.9976
+rl_partition,setup_slack_ns,0.019755
 rl_partition,synth_cells,14873
 rl_partition,timed_endpoints,17215
-rl_partition,wire_length_um,117953
+rl_partition,wire_length_um,117516
