@@ -1,6 +1,19 @@
 # Clock network repairs of the top after the tree builder: repeaters on long
-# wires, leaf buffers at the centre of their registers, and the builder's
-# balance restored afterwards
+# wires, leaf buffers at the centre of their registers, every clock end
+# brought to one arrival, and the clock mux's test input hung at its own
+
+# A buffer that the tree builder hangs on a net as a dummy load, driving
+# nothing, counts as no load
+proc dummy_clock_load {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { return 0 }
+  }
+  return [expr {![llength [$net getBTerms]]}]
+}
 
 # Repeaters on a clock net's far loads
 # Where a buffer, gate or block on the net stands farther than reach (um)
@@ -36,7 +49,7 @@ proc repeat_far_clock_loads {net buffer reach register_reach prefix} {
   set loads {}
   set farthest 0.0
   foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
+    if {![$load isInputSignal] || [dummy_clock_load $load]} continue
     lassign [$load getAvgXY] - x y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
     set master [[$load getInst] getMaster]
@@ -98,7 +111,7 @@ proc centre_leaf_buffers {} {
     set loads 0
     set registers 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || [dummy_clock_load $iterm]} continue
       set master [[$iterm getInst] getMaster]
       if {![$master isSequential] || [string match ICG* [$master getName]]} {
         set registers 0
@@ -116,106 +129,6 @@ proc centre_leaf_buffers {} {
     incr moved
   }
   return $moved
-}
-
-# The clock network's ends below the trunks: the input of every buffer whose
-# loads are all registers, and the clock pin of every block
-proc clock_leaf_pins {blocks} {
-  set block [ord::get_db_block]
-  set pins {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $blocks} {
-      lappend pins [$inst findITerm clk]
-      continue
-    }
-    if {![string match BUF* [$master getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set registers 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [[$iterm getInst] getMaster]
-      if {![$load isSequential] || [string match ICG* [$load getName]]} {
-        set registers 0
-        break
-      }
-    }
-    if {$registers} {
-      lappend pins [$inst findITerm A]
-    }
-  }
-  return $pins
-}
-
-# Each pin's late clock arrival at the slow corner, by pin name
-proc clock_leaf_arrivals {pins} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach iterm $pins {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      dict set arrivals $name $arrival
-    }
-  }
-  return $arrivals
-}
-
-# Delays the clock ends that gained less than the others from a change of
-# the tree, so that the tree keeps the balance it had before: each end whose
-# gain is below the given percentile of all gains by more than tolerance
-# (ps) gets a chain of buffers of about step (ps) each in front of it.
-# Returns the number of buffers added.
-proc restore_clock_balance {before after buffer step percentile tolerance prefix} {
-  set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster $buffer]
-  set gains {}
-  dict for {name arrival} $after {
-    if {[dict exists $before $name]} {
-      dict set gains $name [expr {$arrival - [dict get $before $name]}]
-    }
-  }
-  if {![dict size $gains]} {
-    utl::error FLW 46 "no clock end to balance"
-  }
-  set sorted [lsort -real [dict values $gains]]
-  set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
-  set last [expr {[llength $sorted] - 1}]
-  utl::info FLW 47 [format "%d clock ends gained %.1f to %.1f ps from the repeaters (median %.1f, 90%% %.1f), target %.1f ps" \
-    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$last / 2}]] \
-    [lindex $sorted [expr {int(0.9 * $last)}]] $target]
-  dict for {name gain} $gains {
-    if {$gain > $target + $tolerance} {
-      utl::info FLW 50 [format "%s gained %.1f ps, over the target" $name $gain]
-    }
-  }
-  set added 0
-  dict for {name gain} $gains {
-    set missing [expr {$target - $gain}]
-    if {$missing <= $tolerance} continue
-    set count [expr {int(round($missing / $step))}]
-    if {$count < 1} continue
-    lassign [split $name /] inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set feed [$iterm getNet]
-    lassign [$iterm getAvgXY] - x y
-    $iterm disconnect
-    for {set k 0} {$k < $count} {incr k} {
-      set buffer_name ${prefix}_${added}
-      set new [odb::dbInst_create $block $buffer_master $buffer_name]
-      $new setLocation $x [expr {$y + 270 * ($k + 1)}]
-      $new setPlacementStatus PLACED
-      [$new findITerm A] connect $feed
-      set feed [odb::dbNet_create $block clknet_$buffer_name]
-      $feed setSigType CLOCK
-      [$new findITerm Y] connect $feed
-      incr added
-    }
-    $iterm connect $feed
-  }
-  return $added
 }
 
 # Registers farther than reach (um) from their leaf buffer move to a copy of
@@ -237,7 +150,7 @@ proc split_far_registers {reach prefix} {
     set far {}
     set registers 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || [dummy_clock_load $iterm]} continue
       set load [[$iterm getInst] getMaster]
       if {![$load isSequential] || [string match ICG* [$load getName]]} {
         set registers 0
@@ -278,4 +191,479 @@ proc split_far_registers {reach prefix} {
     }
   }
   return $pairs
+}
+
+# The slow corner's insertion delay of a block's timing view: its clock pin's
+# max_clock_tree_path arc, rising
+proc view_insertion_delay {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} \
+    $text - delay]} {
+    utl::error FLW 53 "no max_clock_tree_path arc in $lib_file"
+  }
+  return $delay
+}
+
+# The clock pin of a clock network cell: the input that the clock passes
+proc clock_input_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} { return [$inst findITerm A] }
+  if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+  return ""
+}
+
+# Brings the clock ends of one root to a common arrival at the slow corner.
+# The ends are the leaf buffers, each at the mean arrival of its registers,
+# and the blocks' clock pins, each at its arrival plus the view's insertion
+# delay (dict by master). Every end that the clock reaches from root_net
+# through buffers and clock gates alone counts. The target is the given
+# percentile of the ends' arrivals; an end earlier than the target by more
+# than tolerance (ps) is delayed by chains of buffers of about step (ps),
+# each put as high in the tree as the ends below it allow, so that a
+# subtree that is early as a whole takes one chain at its root. Returns
+# {target buffers_added ends}.
+proc balance_clock_ends {root_net insertion buffer step percentile tolerance prefix {fixed_target ""}} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  estimate_parasitics -placement
+  # ends and their arrivals
+  set ends {}
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[dict exists $insertion $master_name]} {
+      set iterm [$inst findITerm clk]
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      dict set ends [$inst getName]/clk [list $iterm [expr {$arrival + [dict get $insertion $master_name]}]]
+      continue
+    }
+    if {![string match BUF* $master_name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sum 0.0
+    set count 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dummy_clock_load $iterm]} continue
+      set load [[$iterm getInst] getMaster]
+      if {![$load isSequential] || [string match ICG* [$load getName]]} {
+        set registers 0
+        break
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![llength $pin]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {!$registers || !$count} continue
+    dict set ends [$inst getName]/A [list [$inst findITerm A] [expr {$sum / $count}]]
+  }
+  # the path of clock pins from each end up to the root
+  set paths {}
+  dict for {name entry} $ends {
+    lassign $entry iterm arrival
+    set path [list $iterm]
+    set reached 0
+    while 1 {
+      set net [[lindex $path end] getNet]
+      if {$net eq "NULL"} break
+      if {[$net getName] eq [$root_net getName]} {
+        set reached 1
+        break
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq ""} break
+      set input [clock_input_pin [$driver getInst]]
+      if {$input eq ""} break
+      lappend path $input
+    }
+    if {$reached} {
+      dict set paths $name [lreverse $path]
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 54 "no clock end below [$root_net getName]"
+  }
+  set sorted [lsort -real $arrivals]
+  if {$fixed_target ne ""} {
+    set target $fixed_target
+  } else {
+    set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+  }
+  # each clock pin's smallest deficit over the ends below it, in buffers
+  set least {}
+  dict for {name path} $paths {
+    set arrival [lindex [dict get $ends $name] 1]
+    set deficit [expr {$target - $arrival}]
+    set count [expr {$deficit > $tolerance ? int(round($deficit / $step)) : 0}]
+    foreach iterm $path {
+      set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $least $key] || [dict get $least $key] > $count} {
+        dict set least $key $count
+      }
+    }
+  }
+  # chains where a pin's deficit exceeds its parent's
+  set added 0
+  set done {}
+  dict for {name path} $paths {
+    set above 0
+    foreach iterm $path {
+      set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set here [dict get $least $key]
+      set count [expr {$here - $above}]
+      set above $here
+      if {$count < 1 || [dict exists $done $key]} continue
+      dict set done $key 1
+      set feed [$iterm getNet]
+      lassign [$iterm getAvgXY] - x y
+      $iterm disconnect
+      for {set k 0} {$k < $count} {incr k} {
+        set buffer_name ${prefix}_${added}
+        set new [odb::dbInst_create $block $buffer_master $buffer_name]
+        $new setLocation $x [expr {$y + 270 * ($k + 1)}]
+        $new setPlacementStatus PLACED
+        [$new findITerm A] connect $feed
+        set feed [odb::dbNet_create $block clknet_$buffer_name]
+        $feed setSigType CLOCK
+        [$new findITerm Y] connect $feed
+        incr added
+      }
+      $iterm connect $feed
+    }
+  }
+  set last [expr {[llength $sorted] - 1}]
+  utl::info FLW 55 [format "%d clock ends below %s at %.1f to %.1f ps (10%% %.1f, median %.1f, 90%% %.1f), target %.1f ps, %d buffers" \
+    [llength $sorted] [$root_net getName] [lindex $sorted 0] [lindex $sorted end] \
+    [lindex $sorted [expr {int(0.1 * $last)}]] [lindex $sorted [expr {$last / 2}]] \
+    [lindex $sorted [expr {int(0.9 * $last)}]] $target $added]
+  return [list $target $added [llength $sorted]]
+}
+
+# Hangs the clock mux's test input on group 4's ungated tree at the arrival
+# that brings the registers behind the mux to the target: the tap net whose
+# arrival, plus the delay from the mux's pin to those registers, comes
+# nearest the target from below, then buffers of about step (ps) for the
+# rest. delay_behind is the mean arrival of the mux's registers less that of
+# its input, taken on the functional clock. Returns the tap's estimate.
+proc attach_test_clock {iterm root target delay_behind buffer reach buffer_delay wire_delay step prefix} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  set wanted [expr {$target - $delay_behind}]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  set best_error inf
+  foreach net [ungated_tree_nets $root] {
+    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set net_arrival [get_property $driver arrival_max_rise]
+    if {![string is double -strict $net_arrival]} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] - x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+      set repeaters [expr {max(0, int(ceil($distance / $reach)) - 1)}]
+      set estimate [expr {$net_arrival + ($repeaters + 1) * $buffer_delay + $wire_delay * $distance}]
+      # later than wanted cannot be mended; earlier takes delay buffers
+      if {$estimate > $wanted + $step / 2.0} continue
+      set error [expr {$wanted - $estimate}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_estimate $estimate
+        set best_repeaters $repeaters
+        set tap_x $x
+        set tap_y $y
+      }
+    }
+  }
+  if {$best eq ""} {
+    # none early enough: the root net, from its driver
+    set driver ""
+    foreach candidate [$root getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    lassign [$driver getAvgXY] - tap_x tap_y
+    set distance [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / 1000.0}]
+    set best $root
+    set best_error 0.0
+    set best_repeaters [expr {max(0, int(ceil($distance / $reach)) - 1)}]
+    set best_estimate [expr {[get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+      arrival_max_rise] + ($best_repeaters + 1) * $buffer_delay + $wire_delay * $distance}]
+    utl::warn FLW 56 [format "no tap on %s early enough for %.1f ps: its root at %.1f ps" \
+      [$root getName] $wanted $best_estimate]
+  }
+  set delays [expr {max(0, int(round($best_error / $step)))}]
+  set feed $best
+  set stages [expr {$best_repeaters + 1 + $delays}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {min(1.0, double($stage) / ($best_repeaters + 1))}]
+    set name ${prefix}_$stage
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $fraction)}] \
+      [expr {round($tap_y + ($pin_y - $tap_y) * $fraction) + ($stage > $best_repeaters + 1 ? 270 * ($stage - $best_repeaters - 1) : 0)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clknet_$name]
+    $feed setSigType CLOCK
+    [$inst findITerm Y] connect $feed
+  }
+  $iterm connect $feed
+  utl::info FLW 57 [format "%s/%s on %s: tap estimate %.1f ps for %.1f ps wanted, %d repeaters, %d delay buffers" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_estimate $wanted \
+    $best_repeaters $delays]
+  return $best_estimate
+}
+
+# Sorted late arrivals at the slow corner of the register clock pins below a
+# root net, through buffers and clock gates, macros left out
+proc register_arrivals {root macros} {
+  set arrivals {}
+  set seen {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {$master ni $macros && [[$inst getMaster] isSequential]} {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+          set arrival [get_property $pin arrival_max_rise]
+          if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+          }
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 62 "no register below clock net [$root getName]"
+  }
+  return [lsort -real $arrivals]
+}
+
+# Moves the clock gates below root off the tree builder's own tree for
+# gates onto its register tree. The builder gives the gates of a net a tree
+# of their own beside the registers' tree, so a path from an ungated
+# register into a gated one, however short, shares only the clock up to
+# root, and 5% OCV on the rest of both clock paths (about 600 ps at FF)
+# asks for about 60 ps of hold delay. Each gate now takes a buffer of its own
+# beside its clock pin, fed from the register tree net whose arrival, with
+# the buffers and the wire to it, comes nearest the registers' median
+# arrival less the gate's own delay to its registers. Buffers left without
+# loads are removed. Returns the number of gates moved.
+proc rehang_clock_gates {root buffer reach buffer_delay wire_delay prefix {repeater_penalty 3}} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  estimate_parasitics -placement
+  set tree [ungated_tree_nets $root]
+  # the register tree: nets on the way from root to an ungated register
+  set register_nets {}
+  set register_arrivals {}
+  foreach net $tree {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} continue
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $arrival]} { lappend register_arrivals $arrival }
+      set walk $net
+      while {$walk ne "NULL" && ![dict exists $register_nets [$walk getName]]} {
+        dict set register_nets [$walk getName] $walk
+        if {[$walk getName] eq [$root getName]} break
+        set driver ""
+        foreach candidate [$walk getITerms] {
+          if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set walk [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+  if {![llength $register_arrivals]} {
+    utl::error FLW 64 "no ungated register below [$root getName]"
+  }
+  set sorted [lsort -real $register_arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  # the gates and their own delay to their registers
+  set gates {}
+  foreach net $tree {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $iterm
+      }
+    }
+  }
+  set tap_nets {}
+  dict for {name net} $register_nets {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set arrival [get_property $driver arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend tap_nets [list $net $arrival] }
+  }
+  set moved 0
+  foreach iterm $gates {
+    set inst [$iterm getInst]
+    set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {[catch {register_arrivals [[$inst findITerm GCLK] getNet] {}} below]} continue
+    set own [expr {[lindex $below [expr {[llength $below] / 2}]] - $gate_arrival}]
+    set wanted [expr {$median - $own}]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best ""
+    set best_error inf
+    foreach entry $tap_nets {
+      lassign $entry net net_arrival
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] - x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        set repeaters [expr {max(0, int(ceil($distance / $reach)) - 1)}]
+        set estimate [expr {$net_arrival + ($repeaters + 1) * $buffer_delay + $wire_delay * $distance}]
+        set error [expr {abs($estimate - $wanted) + $repeaters * $repeater_penalty}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+          set best_estimate $estimate
+          set best_repeaters $repeaters
+          set tap_x $x
+          set tap_y $y
+        }
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    set feed $best
+    for {set stage 1} {$stage <= $best_repeaters + 1} {incr stage} {
+      set fraction [expr {double($stage) / ($best_repeaters + 1)}]
+      set name ${prefix}_${moved}_$stage
+      set new [odb::dbInst_create $block $buffer_master $name]
+      $new setLocation [expr {round($tap_x + ($pin_x - $tap_x) * $fraction)}] \
+        [expr {round($tap_y + ($pin_y - $tap_y) * $fraction)}]
+      $new setPlacementStatus PLACED
+      [$new findITerm A] connect $feed
+      set feed [odb::dbNet_create $block clknet_$name]
+      $feed setSigType CLOCK
+      [$new findITerm Y] connect $feed
+    }
+    $iterm connect $feed
+    incr moved
+  }
+  set removed [remove_unloaded_clock_buffers]
+  utl::info FLW 65 [format "%d clock gates onto the register tree (registers' median %.1f ps), %d buffers of their own tree removed" \
+    $moved $median $removed]
+  return $moved
+}
+
+# Removes the buffers that drive no load on a clock net, until none is left.
+# Returns the number removed.
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} continue
+      set used 0
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} { set used 1 }
+        }
+        if {[llength [$net getBTerms]]} { set used 1 }
+      }
+      if {$used} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Feeds a clock pin from the net that the clock port's first buffer drives,
+# through repeaters at most reach (um) apart on the straight line to it.
+# Returns the number of buffers added.
+proc hang_from_clock_root {iterm port buffer reach prefix} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  set root ""
+  foreach load [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set root [[[$load getInst] findITerm Y] getNet]
+      lassign [[[$load getInst] findITerm Y] getAvgXY] - root_x root_y
+    }
+  }
+  if {$root eq ""} {
+    utl::error FLW 66 "no buffer on the $port port's net"
+  }
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set distance [expr {(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / 1000.0}]
+  set stages [expr {max(1, int(ceil($distance / $reach)))}]
+  $iterm disconnect
+  set feed $root
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set name ${prefix}_$stage
+    set new [odb::dbInst_create $block $buffer_master $name]
+    $new setLocation [expr {round($root_x + ($pin_x - $root_x) * $fraction)}] \
+      [expr {round($root_y + ($pin_y - $root_y) * $fraction)}]
+    $new setPlacementStatus PLACED
+    [$new findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clknet_$name]
+    $feed setSigType CLOCK
+    [$new findITerm Y] connect $feed
+  }
+  $iterm connect $feed
+  utl::info FLW 67 [format "%s/%s from %s, %.1f um, %d buffers" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$root getName] $distance $stages]
+  return $stages
+}
+
+# Takes out the tree builder's delay buffers (delaybuf_*), which balance its
+# own trees against each other, joining each one's loads to its input net.
+# Returns the number removed.
+proc remove_builder_delay_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    if {[llength [$output getBTerms]]} continue
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
 }

@@ -63,6 +63,35 @@ if {[llength $select_registers] != 5} {
 source $::env(FLOW_DIR)/scripts/macro_clock.tcl
 source $::env(FLOW_DIR)/scripts/clock_network.tcl
 set sram_clock_pins [detach_macro_clocks $macros {wclk rclk}]
+# The APB side's clock mux takes group 4's clock in test mode. Left on the
+# net, the builder made it a sink of an early leaf, 200 ps at FF ahead of the
+# core's registers, and the APB registers behind it missed hold into the core
+# in shift and capture (run t13). Its pin leaves the net until the tree
+# stands, and goes back on at the arrival that brings the APB registers level
+# with the core's.
+set apb_clock_net [$block findNet apb_clk]
+set test_clock_mux [[lindex [lmap iterm [$apb_clock_net getITerms] \
+  {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+set gate4_net [[$gate4 findITerm GCLK] getNet]
+# The mux is two gates after synthesis (an AND of the test clock with
+# test_mode into an AO21), so its test input is the gate on group 4's net
+# that drives the output's cell or the output itself.
+set test_clock_pin ""
+foreach iterm [$gate4_net getITerms] {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {[$output getNet] eq $apb_clock_net} { set test_clock_pin $iterm }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load getInst] eq $test_clock_mux} { set test_clock_pin $iterm }
+    }
+  }
+}
+if {$test_clock_pin eq ""} {
+  utl::error FLW 59 "no gate of the clock mux [$test_clock_mux getName] on [$gate4_net getName]"
+}
+utl::info FLW 61 "clock mux input [[$test_clock_pin getInst] getName]/[[$test_clock_pin getMTerm] getName] off the tree"
+$test_clock_pin disconnect
 set select_clock_pins {}
 foreach inst $select_registers {
   set iterm [$inst findITerm CLK]
@@ -87,11 +116,29 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
   -distance_between_buffers $clock_buffer_distance -branching_point_buffers_distance $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none
 
-# the builder's balance, as the platform's clock figures estimate it
 set ::clock_tree_built 1
 read_sdc constraints/$level.flow.sdc
-set leaf_pins [clock_leaf_pins $blocks]
-set balanced [clock_leaf_arrivals $leaf_pins]
+
+# group 4's gate straight from the clock root
+# The builder balanced group 4's gate against the partitions' gates on one
+# trunk, which brought it the clock at 300 ps at SS although it stands 55 um
+# from the clk port (run t17's first tree), and group 4's own tree is the
+# deepest of the five. 5% OCV on the clock paths that two registers don't
+# share, and on the whole path of the ports' reference register, grows with
+# that depth: the verdict_ready inputs then needed more hold delay than
+# their setup budget leaves. Group 4's gate now takes the clock from the
+# port's first buffer, and the partitions' branches are delayed to it by the
+# balance below. The trunk branch that led to it goes.
+hang_from_clock_root [$gate4 findITerm CLK] clk $clock_root_buffer $clock_repeater_reach clkroot4
+utl::info FLW 68 "[remove_unloaded_clock_buffers] trunk buffers without loads removed"
+# The builder had delayed the partitions' branches to group 4's old arrival
+# (their gates at 780 to 880 ps at SS once group 4's gate took the root), so
+# its delay buffers go, and the balance below sets every branch again.
+utl::info FLW 69 "[remove_builder_delay_buffers] of the builder's delay buffers removed"
+
+# group 4's clock gates on its register tree
+rehang_clock_gates $gate4_net $clock_delay_buffer $sram_clock_reach $sram_buffer_delay $clock_wire_delay clkgate
+detailed_placement
 
 # leaf buffers at the centre of their registers
 # The builder left some leaf buffers at one end of their cluster, such as one
@@ -105,14 +152,7 @@ utl::info FLW 45 "[centre_leaf_buffers] leaf buffers moved to the centre of thei
 # leaf's registers farther than clock_register_reach from its buffer take a
 # copy of the buffer at their centre, at the same depth of the tree.
 set copies [split_far_registers $clock_register_reach clkleaf]
-foreach pair $copies {
-  lassign $pair copy original
-  if {[dict exists $balanced $original]} {
-    dict set balanced $copy [dict get $balanced $original]
-  }
-}
 utl::info FLW 52 "[llength $copies] leaf buffers copied for their far registers"
-set leaf_pins [clock_leaf_pins $blocks]
 
 # repeaters on the clock network's long wires
 # The wire from group 4's gate to the root of its gated branches (134 um in
@@ -151,25 +191,42 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 44 "$repeated repeaters on the clock network's long wires"
+# Repeaters on the straight line to a far load can land on a partition or an
+# SRAM's column, and legalising them later moved clock buffers up to 141.6
+# um and some ends 120 ps from the balance below (a trial of run t17), so the
+# network is legalised before each balance is measured.
+detailed_placement
 
-# the builder's balance again
-# The repeaters change each leaf's arrival by its own amount, and a trial put
-# the ingress registers 100 ps behind the counters. Every leaf buffer and
-# block clock pin that gained less than most gets delay buffers in front of
-# it, so that the leaves keep the builder's balance.
-set repeated [clock_leaf_arrivals $leaf_pins]
-set added [restore_clock_balance $balanced $repeated $clock_delay_buffer $clock_delay_step \
-  $clock_balance_percentile $clock_balance_tolerance clkbal]
-utl::info FLW 48 "$added delay buffers restore the builder's balance"
-set restored [clock_leaf_arrivals $leaf_pins]
-set errors {}
-dict for {name arrival} $restored {
-  if {[dict exists $balanced $name]} {
-    lappend errors [expr {$arrival - [dict get $balanced $name]}]
-  }
+# one arrival for every clock end
+# The builder left group 4's registers spread over about 250 ps at SS (run
+# t16: ungated 864.8 to 1,156.5 ps, gated 909.4 to 1,081.8 ps right after
+# it), and hold repair then buffered every path from an early register into
+# a late one (6,005 hold buffers after the tree). Restoring the builder's
+# own balance after the repeaters kept that spread, and balancing group 4's
+# leaves alone moved them 150 ps late against the partitions and the ports
+# (a trial on t16's placement). Every leaf of group 4 and every partition
+# (its clk pin plus its view's insertion delay) now comes to one target,
+# with the delay put as high in the tree as the ends below allow. The
+# buffers' own loads move the arrivals a little, so two more rounds aim at
+# the same target.
+set root_net [[$block findBTerm clk] getNet]
+set insertion {}
+foreach view $blocks {
+  dict set insertion $view [view_insertion_delay $::env(BUILD_ROOT)/$view/$view.SS.lib]
+  utl::info FLW 58 [format "%s view: insertion delay %.1f ps at SS" $view [dict get $insertion $view]]
 }
-set errors [lsort -real $errors]
-utl::info FLW 49 [format "clock ends now %.1f to %.1f ps from the builder's arrivals" [lindex $errors 0] [lindex $errors end]]
+lassign [balance_clock_ends $root_net $insertion $clock_delay_buffer $clock_delay_step \
+  $clock_balance_percentile $clock_balance_tolerance clkbal] clock_target added
+detailed_placement
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [balance_clock_ends $root_net $insertion $clock_delay_buffer $clock_delay_step \
+    $clock_balance_percentile $clock_balance_tolerance clkbal${round} $clock_target] - more
+  detailed_placement
+  incr added $more
+}
+utl::info FLW 48 [format "%d delay buffers bring the clock ends to %.1f ps" $added $clock_target]
+balance_clock_ends $root_net $insertion $clock_delay_buffer $clock_delay_step \
+  $clock_balance_percentile 1e9 clkcheck $clock_target
 
 # select registers on the latest gate's trunk net
 # Register k drives gate k's enable, which the gate's latch takes while its
@@ -210,6 +267,46 @@ read_sdc constraints/$level.flow.sdc
 estimate_parasitics -placement
 set targets [attach_macro_clocks $sram_clock_pins $macros $sram_clock_buffer $sram_clock_reach \
   $sram_buffer_delay $clock_wire_delay]
+
+# the clock mux's test input
+# The delay behind the mux is the APB registers' median arrival on pclk
+# less the mux output's, plus one gate's delay for the mux's AND gate. With
+# test_mode free, its input's data arrival runs through the mux into the
+# APB registers' clock pins (about 2 ns), so it is held at 0 for this.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports test_mode]
+set mux_output [lindex [lmap iterm [$test_clock_mux getITerms] \
+  {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+set mux_output_arrival [get_property [get_pins [$test_clock_mux getName]/[[$mux_output getMTerm] getName]] arrival_max_rise]
+set apb_arrivals [register_arrivals $apb_clock_net $macros]
+set apb_median [lindex $apb_arrivals [expr {[llength $apb_arrivals] / 2}]]
+set delay_behind [expr {$apb_median - $mux_output_arrival + $sram_buffer_delay}]
+utl::info FLW 60 [format "%d APB registers at %.1f to %.1f ps on pclk (median %.1f), %.1f ps behind the clock mux's output" \
+  [llength $apb_arrivals] [lindex $apb_arrivals 0] [lindex $apb_arrivals end] $apb_median \
+  [expr {$apb_median - $mux_output_arrival}]]
+unset_case_analysis [get_ports test_mode]
+attach_test_clock $test_clock_pin $gate4_net $clock_target $delay_behind $clock_delay_buffer \
+  $sram_clock_reach $sram_buffer_delay $clock_wire_delay $clock_delay_step clkbuf_test
+read_sdc constraints/$level.flow.sdc
+
+# the clock network stays where it was balanced
+# Legalising the hold buffers moved clock buffers that stood in their way,
+# and the ends spread from 1,164 to 1,275 ps to 1,046 to 1,225 ps (a trial
+# of run t17). Every buffer and gate that drives a clock net is now firm, so
+# that later legalisation places other cells round it.
+detailed_placement
+set firm 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+  }
+}
+utl::info FLW 63 "$firm clock buffers and gates firm"
 
 # timing on the built tree
 report_macro_clocks $sram_clock_pins $targets

@@ -67,14 +67,16 @@ set clock_repeater_reach 50
 set clock_register_reach 55
 # Leaf clusters of the default 20 to 26 registers spanned up to 66 um.
 set clock_cluster_size 12
-# After the repeaters, each leaf that gained less than the given percentile
-# of all leaves' gains, by more than the tolerance (ps), gets buffers of
-# about clock_delay_step (ps at SS) in front of it. These are BUFx4, which
-# take a third of a BUFx12's energy for each edge, since the top's own shift
-# slot drops 1.59% against its 1.9% (run t13).
+# After the repeaters, every clock end (a leaf buffer at its registers' mean
+# arrival, a partition at its clk pin plus its view's insertion delay) that
+# stands earlier than the given percentile of all ends by more than the
+# tolerance (ps) gets buffers of about clock_delay_step (ps at SS), as high
+# in the tree as the ends below allow. These are BUFx4, which take a third
+# of a BUFx12's energy for each edge, since the top's own shift slot drops
+# 1.59% against its 1.9% (run t13).
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 20
-set clock_balance_percentile 95
+set clock_balance_percentile 90
 set clock_balance_tolerance 10
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_buffer_delay 25
