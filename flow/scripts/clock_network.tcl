@@ -667,3 +667,126 @@ proc remove_builder_delay_buffers {} {
   }
   return $removed
 }
+
+# Moves each subtree whose ends all stand later than the target by more than
+# tolerance (ps) onto an earlier net of its own path, the one whose arrival
+# (with the wire to it at wire_delay ps per um) brings its earliest end
+# nearest the target without going below it by more than tolerance. The
+# builder's tree reaches some far registers by a detour (the egress
+# registers at the east edge came 70 ps after the others in run t17's
+# tree), which delay buffers cannot mend. Only nets whose driver stands
+# within reach (um) of the subtree's root count. Returns the number of
+# subtrees moved.
+proc advance_late_subtrees {root_net target tolerance wire_delay reach} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  # ends: leaf buffers at their registers' mean arrival
+  set ends {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sum 0.0
+    set count 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dummy_clock_load $iterm]} continue
+      set load [[$iterm getInst] getMaster]
+      if {![$load isSequential] || [string match ICG* [$load getName]]} {
+        set registers 0
+        break
+      }
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$registers && $count} {
+      dict set ends [$inst getName]/A [expr {$sum / $count}]
+    }
+  }
+  # each clock pin's earliest end below it, over paths that reach the root
+  set earliest {}
+  set parent {}
+  dict for {name arrival} $ends {
+    lassign [split $name /] inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set path [list $iterm]
+    set reached 0
+    while 1 {
+      set net [[lindex $path end] getNet]
+      if {$net eq "NULL"} break
+      if {[$net getName] eq [$root_net getName]} { set reached 1; break }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq ""} break
+      set input [clock_input_pin [$driver getInst]]
+      if {$input eq ""} break
+      lappend path $input
+    }
+    if {!$reached} continue
+    set previous ""
+    foreach pin $path {
+      set key [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      if {![dict exists $earliest $key] || [dict get $earliest $key] > $arrival} {
+        dict set earliest $key $arrival
+      }
+      dict set pins $key $pin
+      if {$previous ne ""} { dict set parent $previous $key }
+      set previous $key
+    }
+  }
+  # the highest pins whose every end is late
+  set moved 0
+  dict for {key first} $earliest {
+    if {$first <= $target + $tolerance} continue
+    if {[dict exists $parent $key] && [dict get $earliest [dict get $parent $key]] > $target + $tolerance} continue
+    set pin [dict get $pins $key]
+    set net [$pin getNet]
+    set net_driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    set net_arrival [get_property $net_driver arrival_max_rise]
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set late [expr {$first - $target}]
+    # candidate nets: the input nets of the pins above
+    set best ""
+    set best_left $late
+    set walk $key
+    while {[dict exists $parent $walk]} {
+      set walk [dict get $parent $walk]
+      set candidate [[dict get $pins $walk] getNet]
+      set driver [get_pins -quiet -of_objects [get_nets [$candidate getName]] -filter "direction == output"]
+      if {![llength $driver]} continue
+      set arrival [get_property $driver arrival_max_rise]
+      set driver_iterm ""
+      foreach it [$candidate getITerms] {
+        if {[$it isOutputSignal]} { set driver_iterm $it }
+      }
+      lassign [$driver_iterm getAvgXY] - x y
+      set old_driver ""
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} { set old_driver $it }
+      }
+      lassign [$old_driver getAvgXY] - old_x old_y
+      set old_distance [expr {(abs($pin_x - $old_x) + abs($pin_y - $old_y)) / double($micron)}]
+      set new_distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($micron)}]
+      set left [expr {$late + ($arrival - $net_arrival) + $wire_delay * ($new_distance - $old_distance)}]
+      if {$left < -$tolerance} break
+      if {$new_distance > $reach} continue
+      if {$left < $best_left} {
+        set best $candidate
+        set best_left $left
+      }
+    }
+    if {$best eq ""} continue
+    $pin disconnect
+    $pin connect $best
+    utl::info FLW 71 [format "%s from %s to %s: its ends %.1f ps late, about %.1f ps after" $key \
+      [$net getName] [$best getName] $late $best_left]
+    incr moved
+  }
+  return $moved
+}

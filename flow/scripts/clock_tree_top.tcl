@@ -218,6 +218,11 @@ foreach view $blocks {
 lassign [balance_clock_ends $root_net $insertion $clock_delay_buffer $clock_delay_step \
   $clock_balance_percentile $clock_balance_tolerance clkbal] clock_target added
 detailed_placement
+# The ends later than the target take an earlier net, and the rounds below
+# bring them back to it.
+utl::info FLW 72 "[advance_late_subtrees $root_net $clock_target $clock_balance_tolerance $clock_wire_delay \
+  $clock_repeater_reach] late subtrees onto earlier nets"
+detailed_placement
 for {set round 1} {$round <= 2} {incr round} {
   lassign [balance_clock_ends $root_net $insertion $clock_delay_buffer $clock_delay_step \
     $clock_balance_percentile $clock_balance_tolerance clkbal${round} $clock_target] - more
