@@ -1226,8 +1226,41 @@ with the flow's estimate of the wires, in ps from the ``clk`` pin:
 
 The partitions add their insertion (177.6 to 234.2 ps at SS, run p10). The
 branches' means meet, but group 4's registers spread over about 250 ps, and
-the hold buffers that the spread costs are the open item of run t16 (record
+the hold buffers that the spread costs were the open item of run t16 (record
 "Top clock network, test-mode hold and shift slots").
+
+From run t17 on, group 4's gate takes the clock from the ``clk`` port's first
+buffer, group 4's clock gates hang on its register tree instead of a tree of
+their own, the builder's delay buffers go, and every clock end (a leaf buffer
+at its registers' mean arrival, a partition's ``clk`` pin plus its view's
+insertion delay) comes to one target by BUFx4 delay buffers put as high in
+the tree as its ends allow, after subtrees whose every end is late have
+taken an earlier net (record "Top clock tree balanced at its ends"). The
+clock mux's test input hangs where the APB registers meet the target. At the
+tree stage of run t17, at SS with the flow's estimate of the wires, in ps
+from the ``clk`` pin:
+
+.. list-table:: Clock branches of the top at the tree stage (run t17, SS, flow estimate)
+   :header-rows: 1
+
+   * - branch
+     - gate clock pin
+     - partition ``clk`` pin or leaves
+   * - group 0 (``u_partition0``)
+     - 651.3
+     - 672.1 (with the view's 240.9: 913.0)
+   * - group 1 (``u_partition1``)
+     - 675.8
+     - 694.0 (934.9)
+   * - group 2 (``u_partition2``)
+     - 668.6
+     - 686.2 (927.1)
+   * - group 3 (``u_partition3``)
+     - 665.1
+     - 685.7 (926.6)
+   * - group 4 (top), every leaf
+     - 105.5
+     - 892.0 to 937.7 (median 907.9; at FF 573.4 to 662.1)
 
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival

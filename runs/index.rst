@@ -374,3 +374,25 @@ this table give each run's cause and fix.
      - 17,424
      - 2,537
      - `Top clock network <closure_t15.rst>`__
+   * - t17
+     - powassan_rl
+     - sign-off of the hold ECO, SIGNOFF FAIL (slack, clocks, electrical, IR by 0.02 points; crossings in capture mended after)
+     - -53.5
+     - -2,226
+     - -51.5 (FF)
+     - 0 (11 rounds)
+     - 0
+     - 33,376
+     - 4,365
+     - `Top clock tree balanced at its ends <closure_t17.rst>`__
+   * - t18
+     - powassan_rl
+     - global route, failed (781 gcells over after 67 rounds)
+     - -15.0 (tree stage)
+     - -35.4 (tree stage)
+     - -111.9 (tree stage, after repair)
+     - 781
+     - not run
+     - 29,623 (tree stage)
+     - n/a
+     - `Top clock tree balanced at its ends <closure_t17.rst>`__

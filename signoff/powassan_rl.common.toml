@@ -87,6 +87,17 @@ modes = ["func"]
 from = ["u_apb_reset_sync.stage[1]", "u_core_reset_sync.stage[1]"]
 reason = "each side sees the other side's reset through a synchronizer of its own"
 
+# In capture the reset synchronizers are bypassed, and the capture
+# constraints time no path from scan_in and the resets: the tester holds
+# scan_in still and changes rst_n and presetn only with clk stopped for 4 ns
+# on each side (specification, section Clocks and modes), which the
+# testbench asserts.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "presetn", "scan_in"]
+reason = "tester-held in capture: scan_in still, the resets changed only with the test clock stopped for 4 ns on each side (specification, section Clocks and modes); asserted by the testbench"
+
 [[crossing]]
 scheme = "qualified"
 from = ["profile_word"]

@@ -61,6 +61,11 @@ foreach cell_name $fill_cells {
   }
 }
 remove_fillers
+# The global router follows the edits from here, so that the new nets get
+# guides: started after them, it routed none of them (run t17's first ECO
+# left 1,417 nets open, which sign-off's parasitics and LVS checks found).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
 set unchanged {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -120,8 +125,6 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
@@ -129,6 +132,17 @@ set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 if {$markers} {
   utl::error FLW 64 "$markers routing violations remain after the ECO, see reports/6_eco_drc.rpt"
+}
+# every net with a driver and a load has wires
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+}
+if {[llength $open]} {
+  utl::error FLW 75 "[llength $open] nets without wires after the ECO: [lrange $open 0 4]"
 }
 
 # fill and results
