@@ -236,15 +236,19 @@ $(eval $(call backend_rules,powassan_rl,top))
 
 powassan_rl-gds: rl_partition-gds
 
-# hold ECO of the top
+# clock and hold ECOs of the top
 # Sign-off's timing of the routed top (its own folder, the database named by
-# -D final=6_final) gives every endpoint's slack in every mode and corner;
-# the ECO puts delay buffers in front of those still short of hold and
-# routes them (flow/scripts/eco_hold.tcl).
+# -D final=6_final) gives the extracted parasitics on which the clock ECO
+# balances the clock ends again (flow/scripts/eco_clock.tcl, 6_clk). Sign-off's
+# timing of that database then gives every endpoint's slack in every mode and
+# corner, and the hold ECO puts delay buffers in front of those still short
+# of hold and routes them (flow/scripts/eco_hold.tcl, 6_eco).
 ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
+CLOCK_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.clock
 ECO_HOLD_TARGET ?= 8
+CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
 ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/corners.tcl
-.PHONY: powassan_rl-route-timing powassan_rl-eco
+.PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-eco
 powassan_rl-route-timing: powassan_rl-final sram-views
 	@$(STAGE) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR).log \
 	  $(powassan_rl_DIR)/6_final.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
@@ -252,11 +256,24 @@ powassan_rl-route-timing: powassan_rl-final sram-views
 	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_final -j $(SIGNOFF_CORES) --only slack --out $(ECO_TIMING_DIR); \
 	    cp $(ECO_TIMING_DIR)/report.json $(ECO_TIMING_DIR).json'
 
-powassan_rl-eco: powassan_rl-route-timing
+powassan_rl-clock-eco: powassan_rl-route-timing
+	@$(STAGE) $(powassan_rl_DIR)/6_clk.odb $(powassan_rl_DIR)/logs/6_clk.log \
+	  $(powassan_rl_DIR)/6_final.odb $(CLOCK_ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(powassan_rl_BLOCK_VIEWS) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR)/parasitics/SS.spef $(ECO_TIMING_DIR)/parasitics/FF.spef -- \
+	  env $(powassan_rl_ENV) ECO_SIGNOFF=$(ECO_TIMING_DIR) $(OPENROAD) $(SCRIPTS)/eco_clock.tcl
+
+powassan_rl-clock-timing: powassan_rl-clock-eco
+	@$(STAGE) $(CLOCK_TIMING_DIR).json $(CLOCK_TIMING_DIR).log \
+	  $(powassan_rl_DIR)/6_clk.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
+	  $(powassan_rl_BLOCK_VIEWS) -- \
+	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_clk -j $(SIGNOFF_CORES) --only slack --out $(CLOCK_TIMING_DIR); \
+	    cp $(CLOCK_TIMING_DIR)/report.json $(CLOCK_TIMING_DIR).json'
+
+powassan_rl-eco: powassan_rl-clock-timing
 	@$(STAGE) $(powassan_rl_DIR)/6_eco.odb $(powassan_rl_DIR)/logs/6_eco.log \
-	  $(powassan_rl_DIR)/6_final.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(ECO_TIMING_DIR).json $$(ls $(ECO_TIMING_DIR)/timing/*/*/sta.tsv) -- \
-	  env $(powassan_rl_ENV) ECO_SIGNOFF=$(ECO_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  $(powassan_rl_DIR)/6_clk.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(CLOCK_TIMING_DIR).json $$(ls $(CLOCK_TIMING_DIR)/timing/*/*/sta.tsv) -- \
+	  env $(powassan_rl_ENV) ECO_INPUT=6_clk ECO_SIGNOFF=$(CLOCK_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
 # hand-off views (flow/views.mk, included at the end)

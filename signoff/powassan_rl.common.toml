@@ -2,8 +2,10 @@
 design = "designs/powassan_rl.json"
 patience = 3
 
-# The top's final database is the hold ECO's (flow/scripts/eco_hold.tcl);
-# the run that the ECO reads judges the routed database with -D final=6_final.
+# The top's final database is the hold ECO's (flow/scripts/eco_hold.tcl).
+# The run that the clock ECO reads judges the routed database with
+# -D final=6_final, the run that the hold ECO reads the clock ECO's with
+# -D final=6_clk.
 [vars]
 final = "6_eco"
 

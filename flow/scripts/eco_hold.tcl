@@ -6,9 +6,11 @@
 # (ps), as long as its setup slack at the slow corner leaves room for them.
 # Only the new buffers are placed; the nets whose pins changed lose their
 # wires and are routed again with the rest left as they are. Writes
-# 6_eco.odb, .def, .v and .spef beside the final database.
+# 6_eco.odb, .def, .v and .spef beside the input database.
 source $::env(FLOW_DIR)/scripts/corners.tcl
-set final $::env(BUILD_DIR)/6_final
+# ECO_INPUT names the routed database it starts from (the clock ECO's
+# 6_clk, or 6_final).
+set final $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
 set eco $::env(BUILD_DIR)/6_eco
 set signoff_run $::env(ECO_SIGNOFF)
 set target $::env(ECO_HOLD_TARGET)
