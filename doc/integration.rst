@@ -512,10 +512,12 @@ the same measure.
 Known misses
 ------------
 
-The partition signs off (run p11). The top's sign-off fails (run t13, the
-last routed top), and its misses at the ports and in test mode bear on
-integration. The runs after t13 did not reach routing (records "Top clock
-network, test-mode hold and shift slots").
+The partition signs off (run p11). The top's sign-off is open (run t19, the
+last routed top: t17's route after the clock and hold ECOs, record "Top clock
+tree balanced at its ends"), and its misses at the ports bear on
+integration. The views, the chain map and the IR maps of this document still
+come from the runs they name (p6, t9, t13); they have not been built from
+t19.
 
 .. list-table::
    :header-rows: 1
@@ -526,30 +528,25 @@ network, test-mode hold and shift slots").
      - limit
      - run
    * - setup, function mode, SS
-     - -19.2 ps on one event ring path (``u_event_ring.rr[2]`` to
-       ``ram_write_data[33]``)
+     - -55.5 ps on 73 endpoints: 56 from the ``verdict_ready`` inputs into
+       the egress FIFOs' pointers, 9 from the event ring's ``rr`` into clock
+       gate enables, 6 from the core reset's synchroniser, 2 others
      - 0
-     - t13
-   * - hold, function mode, FF
-     - -37.6 ps on 72 paths from ``scan_in[85]`` and ``scan_in[86]`` into
-       the lane counters' chains
+     - t19
+   * - hold, function mode and capture, FF
+     - -34.7 ps on 86 egress FIFO inputs from ``verdict_ready`` (-32.8 ps in
+       capture)
      - 0
-     - t13
-   * - hold in shift and capture, FF
-     - -58.5 ps from the APB side's ``target_request`` registers into the
-       core's ``event_enable`` registers (159 and 163 endpoints)
-     - 0
-     - t13
+     - t19
    * - clock slew
-     - 199.0 ps at SS on the net from group 4's gate to the root of its
-       tree (105 pins over); 114.8 ps at TT on 8 event ring registers
+     - 64.2 ps at TT on one event ring register pin
      - 60 ps
-     - t13
+     - t19
    * - signal slew
-     - 29 pins over the limit at SS, worst 395.7 ps
+     - one pin at 386.5 ps at SS
      - 320 ps
-     - t13
-   * - port skew
-     - 56.7 ps at SS, the egress FIFO registers on group 4's ungated branch
-     - 56 ps
-     - t13
+     - t19
+   * - IR drop, function
+     - 2.025% on VDD and 1.922% on VSS at 77.04 mW
+     - 1.9%
+     - t19

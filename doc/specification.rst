@@ -1262,6 +1262,14 @@ from the ``clk`` pin:
      - 105.5
      - 892.0 to 937.7 (median 907.9; at FF 573.4 to 662.1)
 
+The tree stage balances on the placement's estimate of the wires, which put
+the leaves at the east and west edges up to 74 ps later than sign-off's
+extraction of the routed top, and repeater chains at the spine's centre up
+to 48 ps earlier (run t17). From run t19 on, a clock ECO on the routed top
+balances the ends again on sign-off's own parasitics, after moving the
+registers of every clock net that also drives buffers or gates onto a leaf
+buffer of their own (record "Top clock tree balanced at its ends").
+
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival
 at the port registers. The descriptor registers and the ``desc_ready`` and

@@ -1,5 +1,5 @@
-Top clock tree balanced at its ends (run t17)
-=============================================
+Top clock tree balanced at its ends (runs t17 to t19)
+=====================================================
 
 Run t16 stopped at global routing: the tree builder had left group 4's
 registers spread over about 250 ps at SS, hold repair put about 9,000
@@ -250,16 +250,25 @@ for capture, with the tester rule as its reason (``signoff/powassan_rl.common.to
 and ``--only crossings`` on the same database passes (12 of 12). The
 partition's GDS is judged by its own run again before the top's.
 
-Sign-off's extraction reads the top's tree faster than the flow's estimate:
-the mean clock arrival at SS is 843.9 ps against the tree stage's target of
-905.2 ps, and the ingress registers at the west edge, whose clock comes over
-about 300 um of wire, 125 ps earlier than the mean. The tree stage balances
-with the platform's clock wire figures (51 ohm/um), which sign-off's
-extraction read at 0.56 times on run t13's long clock nets; long branches
-are therefore over-delayed in the balance and come early at sign-off. The
-same difference left the APB registers, behind gates only, late against the
-core in capture before the ECO. Calibrating the tree stage's clock wire
-figures to sign-off's extraction is the next step for port skew.
+Sign-off's mean clock arrival at SS is 843.9 ps, against the tree stage's
+target of 905.2 ps, and the ingress registers at the west edge stand 125 ps
+before it. A comparison on ``6_eco.odb`` of each of 415 leaves' arrival at
+SS, with the flow's placement estimate against sign-off's own ``SS.spef``
+read into the same session, gave::
+
+   clock wire figures        estimate - extraction (ps)
+   platform (51 ohm/um)      mean +10.0, sd 23.7, -48.2 to +73.7
+   0.80 times its R          mean -13.8, sd 24.2
+   0.56 times its R          mean -42.3, sd 27.2
+
+The platform's figures carry no bias overall, and no single wire figure
+narrows the scatter. The scatter has a pattern: the leaves at the east and
+west edges, whose clock comes over about 300 um of repeated wire, are
+estimated 50 to 74 ps later than extracted (``clkbuf_leaf_47`` at x = 589
+um: 73.7 ps; ``clkbuf_leaf_0`` at x = 5 um: 63.4 ps), and repeater chains at
+the spine's centre 43 to 48 ps earlier. The balance at the tree stage
+therefore leaves about 100 ps between the edges and the centre at sign-off,
+which is the port skew. Run t19 balances again on the extracted routes.
 
 Run t18
 -------
@@ -275,11 +284,102 @@ t17's 480,470 um from placements of the same length (316,721 against
 315,339 um). The cause was not found in this round, and t18's changes are
 not kept.
 
-.. figure:: top_t17.png
+Run t19: the clock ECO
+----------------------
 
-   The top of run t17 after the hold ECO: the four partitions (grey) above
-   the spine, the event SRAMs' columns at its centre kept free of cells, the
-   event ring (purple) and lane counters (olive) round them, the descriptor
-   registers at the west edge (orange) and the egress registers at the east
-   edge (cyan). Written by ``flow/scripts/picture_boxes.py`` and
-   ``flow/scripts/picture.py`` from ``6_eco.odb``.
+Run t19 is t17's routed database with a clock ECO ahead of the hold ECO
+(``flow/scripts/eco_clock.tcl``, stage ``powassan_rl-clock-eco``). It reads
+sign-off's own parasitics of the routed database (``SS.spef`` and
+``FF.spef`` of ``make powassan_rl-route-timing``) and runs the tree stage's
+``balance_clock_ends`` on them; only the new buffers are placed, and the nets
+they change are routed again (no violation, no net without wires). Sign-off
+of that database (``-D final=6_clk``) feeds the hold ECO.
+
+The first version balanced 407 ends (832.7 to 954.7 ps at SS, median 895.3)
+to their 90th percentile, 929.3 ps, with 255 BUFx4. Sign-off after the hold
+ECO (1,960 buffers) still found the ingress credits of lane 1 102.5 ps before
+the mean at SS. Their leaf buffer also drives a repeater, so it was no leaf
+and its registers were never a clock end, neither at the tree stage nor in
+the ECO; the event ring registers with the 109 ps clock slew hang on such a
+net too. The kept version first moves the registers of every clock net below
+``clk`` that also drives buffers or gates onto a leaf buffer of their own at
+their centre (91 nets), so that 498 ends count, the earliest at 675.6 ps;
+386 BUFx4 bring them to 932.8 ps, and the hold ECO adds 2,049 buffers in
+front of 580 endpoints (93 short of setup room).
+
+``signoff run signoff/powassan_rl.toml`` on t19's ``6_eco``: ``SIGNOFF
+OPEN``, 25 checks passed, with DRC, LVS, routing, parasitics, crossings
+(the capture entry), levels (the partition's run judged its GDS again),
+equivalence, the function checks and the test modes' hold among them; open,
+all listed in ``signoff/pending``:
+
+.. list-table:: Run t17 and run t19 at sign-off
+   :header-rows: 1
+
+   * - item
+     - t17 (hold ECO)
+     - first clock ECO, hold ECO
+     - t19 (mixed nets split, clock ECO, hold ECO)
+   * - setup at SS
+     - -53.5 ps, 124 endpoints, 2.23 ns in all
+     - -46.0 ps, 72 endpoints, 1.01 ns
+     - -55.5 ps, 73 endpoints, 1.04 ns (56 of them ``verdict_ready`` into the
+       egress FIFOs' pointers)
+   * - hold, func FF
+     - -51.5 ps, 85 endpoints
+     - -38.2 ps, 85 endpoints
+     - -34.7 ps, 86 endpoints (``verdict_ready`` into the egress FIFOs)
+   * - hold, shift and capture at SS
+     - +6.0 ps (shift FF), +8.3 ps
+     - passes
+     - +22.5 ps, +12.4 ps (shift FF +1.3 ps; capture FF -32.8 ps on the
+       egress FIFO inputs)
+   * - port skew, func SS / TT / FF (at most 56 ps)
+     - 125.5 / 87.3 / 66.0 ps
+     - 102.5 / 67.0 ps / passes
+     - passes at every corner (capture 83.3 ps of 100)
+   * - clock slew (at most 60 ps)
+     - 109.4 ps at TT, 22 pins
+     - 109.2 ps at TT, 22 pins
+     - 64.2 ps at TT, 1 pin (``u_event_ring.hold_record[212]``)
+   * - data slew at SS (at most 320 ps)
+     - 397.1 ps, 1 pin
+     - 389.6 ps, 1 pin
+     - 386.5 ps, 1 pin (``_23754_/A``)
+   * - IR drop, function, VDD / VSS (at most 1.9%)
+     - 1.921 / 1.806%
+     - 2.010 / 1.908%
+     - 2.025 / 1.922%
+   * - power, of it the clock
+     - 76.27, 8.84 mW
+     - 76.75, 9.31 mW
+     - 77.04, 9.59 mW
+   * - cells
+     - 33,376
+     - 34,174
+     - 34,485 (7,918 hold buffers from the flow, 2,049 from the hold ECO,
+       386 clock ECO buffers and 91 leaf buffers)
+
+Run t19 closes the port skew and all but one pin of the clock slew. Of its
+73 setup misses at SS, 56 are the ``verdict_ready`` inputs into the egress
+FIFOs' pointers (-55.5 ps), the inputs whose hold misses at FF on 86
+endpoints: one reference register counts for each port, and 5% OCV falls on
+its whole clock path and the capturing register's. Nine are the event
+ring's ``rr`` into clock gate enables (-49.3 ps): the gates now hang on the
+register tree ahead of their registers by their own delay, which leaves
+their enables less time. Six are the core reset's synchroniser (-9.8 ps,
+-53.5 ps in t17), and one each ``hold_valid`` and ``desc_valid``. The IR
+drop rose with the ECOs' buffers, on both rails now, at clock repeaters
+beside the event SRAMs. The shift slots pass on t19's database
+(``powassan_rl_shift`` 1.62% and 1.63% on VDD and VSS at 27.57 mW,
+``powassan_rl_shift_partition`` 0.54% and 0.50% at 42.21 mW).
+
+.. figure:: top_t19.png
+
+   The top of run t19 after the clock and hold ECOs: the four partitions
+   (grey) above the spine, the event SRAMs' columns at its centre kept free
+   of cells, the event ring (purple) and lane counters (olive) round them,
+   the descriptor registers at the west edge (orange) and the egress
+   registers at the east edge (cyan). Written by
+   ``flow/scripts/picture_boxes.py`` and ``flow/scripts/picture.py`` from
+   ``6_eco.odb``.

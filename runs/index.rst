@@ -396,3 +396,14 @@ this table give each run's cause and fix.
      - 29,623 (tree stage)
      - n/a
      - `Top clock tree balanced at its ends <closure_t17.rst>`__
+   * - t19
+     - powassan_rl
+     - sign-off of t17's route after the clock ECO and the hold ECO, SIGNOFF OPEN (slack, clocks, electrical, IR listed)
+     - -55.5
+     - -1,036
+     - -34.7 (FF)
+     - 0
+     - 0
+     - 34,485
+     - 4,460
+     - `Top clock tree balanced at its ends <closure_t17.rst>`__
