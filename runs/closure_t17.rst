@@ -374,6 +374,30 @@ beside the event SRAMs. The shift slots pass on t19's database
 (``powassan_rl_shift`` 1.62% and 1.63% on VDD and VSS at 27.57 mW,
 ``powassan_rl_shift_partition`` 0.54% and 0.50% at 42.21 mW).
 
+The project's own checks on t19, on sign-off's extraction of both levels
+(``make clock-slew flat-timing CHECK_DB=final`` with the parasitics that
+``make signoff`` links)::
+
+   clock_slew: powassan_rl func SS: FAIL, 203 of 10374 clock pins over 60.0 ps, worst 174.1 ps at clkbuf_0__19193_/A
+   clock_slew: powassan_rl func FF: FAIL, 48 of 10374 clock pins over 60.0 ps, worst 77.0 ps at clkbuf_0__19193_/A
+   flat_timing: func     slow  all paths      -160.0    2.2
+   flat_timing: func     fast  all paths       145.9  -32.6
+   flat_timing: func     fast  u_partition2 and top   356.5   -0.7
+   flat_timing: shift    fast  all paths       860.8    1.3
+
+The clock slew misses are the outputs of group 4's ICGx1 clock gates (64)
+and the inputs of their subtrees' root buffers (136): the ECO of run t19
+moved the gates onto the register tree and left their own subtrees where
+the builder put them, so each gate drives a long wire to its subtree's
+root. The partition mended the same weakness with ICGx2 gates (run p6's
+record). The flat setup miss is ``group_select[4]`` into group gate 4's
+enable, now that gate 4 takes the clock 560 ps before the partitions'
+gates whose trunk clocks the select registers; the flow constraints read
+for function mode keep that path, function mode's case analysis turns it
+off, and shift times it at +641.5 ps. The group clocks meet in the flat
+timing at SS within 921.8 to 936.4 ps (means) and at FF within 593.6 to
+605.4 ps.
+
 .. figure:: top_t19.png
 
    The top of run t19 after the clock and hold ECOs: the four partitions

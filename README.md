@@ -52,7 +52,7 @@ on 1 pin (64.2 ps at TT), data slew on 1 pin and IR (2.025% on VDD and
 | IR drop, partition, function | 0.5% (its share of 2.4%) | signed off (15.00 mW, SRAMs at the specification's figures) | p11 |
 | IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.33% in a 2 ns slot (five times the phase) | p11 |
 | IR drop, top | 1.9% | function 2.025% on VDD and 1.922% on VSS at 77.04 mW (each partition at 15.02 mW); shift slots 1.63% (the top's own) and 0.54% (the partitions') | t19 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 64.2 ps at TT on 1 event ring register pin by sign-off (the own check not run on t19) | p11, t19 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 64.2 ps at TT on 1 event ring register pin by sign-off, and 174.1 ps at SS on 203 pins by the own check (the clock gates' output wires) | p11, t19 |
 | DRC and LVS | clean | both levels clean (no marker beyond a stock block's): the partition in p11, the top in t19 | p11, t19 |
 | size | about 21,000 a partition, 17,000 top | 17,424 cells a partition (p10, p11) and 34,485 at the top after its ECOs, 104,181 in the block against about 101,000; hold buffers 1,642 a partition, and 7,918 at the top with 2,049 more from the hold ECO (t13: 4,978 and 757) | p11, t19 |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF OPEN (slack, clocks, electrical, IR, each listed) | p11, t19 |
@@ -143,9 +143,16 @@ Each stands in `signoff/pending` with its figure. The records are in
   balanced tree's repeaters and delay buffers and the ECOs' buffers draw 9.59
   mW of clock power. The shift slots pass (1.63% and 0.54%, run t19).
 - Top slew: 1 data pin at 386.5 ps at SS (run t19; t13 had 29); clock slew
-  64.2 ps at TT on 1 event ring register pin (run t17: 109.4 ps on 22).
-- Flat timing (run t13, p10 views): hold from partitions 1 and 2 into the top
-  missed by 0.3 and 3.0 ps at FF. It has not been run on t19.
+  64.2 ps at TT on 1 event ring register pin by sign-off (run t17: 109.4 ps
+  on 22). The project's own clock slew check, at SS and FF on sign-off's
+  extraction, finds 203 pins over 60 ps at SS and 48 at FF (worst 174.1 ps):
+  group 4's ICGx1 clock gates, moved onto the register tree, drive long
+  wires to the roots of their own subtrees.
+- Flat timing (run t19, p11 views): hold -32.6 ps at FF on all paths (the
+  `verdict_ready` inputs) and -0.7 ps across partition 2's boundary at FF;
+  setup -160.0 ps in function mode on `group_select[4]` into group gate 4's
+  enable, a path that the flow constraints used there keep (function mode's
+  case analysis turns it off; shift times it at +641.5 ps). Shift passes.
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`, and the two ECO scripts share their fill and
@@ -174,6 +181,6 @@ Each stands in `signoff/pending` with its figure. The records are in
   The RTL is frozen, so it stays until an RTL change is called for.
 - `make signoff` was not run whole from a clean checkout in this round: the
   partition (p11) and the top (t19) were signed off on their databases from
-  the committed scripts, one level at a time, and the project's own checks
-  (shift simulation, clock slew, flat timing, the views) were not run on
-  t19.
+  the committed scripts, one level at a time. Of the project's own checks,
+  clock slew and flat timing were run on t19; the shift simulation, the
+  targets check and the views were not.
