@@ -177,6 +177,12 @@ Each stands in `signoff/pending` with its figure. The records are in
   clock arrival of a few of their registers (98 of the partition's 2,478, 26
   of the top's 4,355), since names were matched between the database and the
   timer. Mended in p11 and used by t17 at both levels.
+- The event SRAMs' read-clock taps on the APB side's tree
+  (`flow/scripts/macro_clock.tcl`) aim at the APB registers' mean "arrival",
+  which with `test_mode` free in the flow constraints includes its data
+  arrival through the clock mux (about 1.7 ns at SS in run t17's tree stage);
+  target and taps carry it alike, but the figures in the tree stage's log for
+  those two pins are not clock arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
 - `make signoff` was not run whole from a clean checkout in this round: the
