@@ -240,15 +240,20 @@ powassan_rl-gds: rl_partition-gds
 # Sign-off's timing of the routed top (its own folder, the database named by
 # -D final=6_final) gives the extracted parasitics on which the clock ECO
 # balances the clock ends again (flow/scripts/eco_clock.tcl, 6_clk). Sign-off's
-# timing of that database then gives every endpoint's slack in every mode and
-# corner, and the hold ECO puts delay buffers in front of those still short
-# of hold and routes them (flow/scripts/eco_hold.tcl, 6_eco).
+# timing of that database gives the setup ECO its parasitics, for repair by
+# cell sizing and threshold swaps alone (flow/scripts/eco_setup.tcl, 6_setup).
+# Sign-off's timing of that one then gives every endpoint's slack in every
+# mode and corner, and the hold ECO puts delay buffers in front of those still
+# short of hold and routes them (flow/scripts/eco_hold.tcl, 6_eco).
 ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
 CLOCK_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.clock
+SETUP_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.setup
 ECO_HOLD_TARGET ?= 8
-CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
-ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/corners.tcl
-.PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-eco
+CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
+SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
+ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
+.PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-setup-eco \
+  powassan_rl-setup-timing powassan_rl-eco
 powassan_rl-route-timing: powassan_rl-final sram-views
 	@$(STAGE) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR).log \
 	  $(powassan_rl_DIR)/6_final.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
@@ -269,11 +274,24 @@ powassan_rl-clock-timing: powassan_rl-clock-eco
 	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_clk -j $(SIGNOFF_CORES) --only slack --out $(CLOCK_TIMING_DIR); \
 	    cp $(CLOCK_TIMING_DIR)/report.json $(CLOCK_TIMING_DIR).json'
 
-powassan_rl-eco: powassan_rl-clock-timing
+powassan_rl-setup-eco: powassan_rl-clock-timing
+	@$(STAGE) $(powassan_rl_DIR)/6_setup.odb $(powassan_rl_DIR)/logs/6_setup.log \
+	  $(powassan_rl_DIR)/6_clk.odb $(SETUP_ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(CLOCK_TIMING_DIR).json $(CLOCK_TIMING_DIR)/parasitics/SS.spef $(CLOCK_TIMING_DIR)/parasitics/FF.spef -- \
+	  env $(powassan_rl_ENV) ECO_SIGNOFF=$(CLOCK_TIMING_DIR) $(OPENROAD) $(SCRIPTS)/eco_setup.tcl
+
+powassan_rl-setup-timing: powassan_rl-setup-eco
+	@$(STAGE) $(SETUP_TIMING_DIR).json $(SETUP_TIMING_DIR).log \
+	  $(powassan_rl_DIR)/6_setup.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
+	  $(powassan_rl_BLOCK_VIEWS) -- \
+	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_setup -j $(SIGNOFF_CORES) --only slack --out $(SETUP_TIMING_DIR); \
+	    cp $(SETUP_TIMING_DIR)/report.json $(SETUP_TIMING_DIR).json'
+
+powassan_rl-eco: powassan_rl-setup-timing
 	@$(STAGE) $(powassan_rl_DIR)/6_eco.odb $(powassan_rl_DIR)/logs/6_eco.log \
-	  $(powassan_rl_DIR)/6_clk.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(CLOCK_TIMING_DIR).json $$(ls $(CLOCK_TIMING_DIR)/timing/*/*/sta.tsv) -- \
-	  env $(powassan_rl_ENV) ECO_INPUT=6_clk ECO_SIGNOFF=$(CLOCK_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  $(powassan_rl_DIR)/6_setup.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(SETUP_TIMING_DIR).json $$(ls $(SETUP_TIMING_DIR)/timing/*/*/sta.tsv) -- \
+	  env $(powassan_rl_ENV) ECO_INPUT=6_setup ECO_SIGNOFF=$(SETUP_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
 # hand-off views (flow/views.mk, included at the end)

@@ -474,8 +474,39 @@ proc register_arrivals {root macros} {
 proc rehang_clock_gates {root buffer reach buffer_delay wire_delay prefix {repeater_penalty 3}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer]
-  estimate_parasitics -placement
   set tree [ungated_tree_nets $root]
+  # Each gate first moves beside the loads of its output, the root of its
+  # own subtree that the builder put at the centre of the gated registers.
+  # Placement had left the gates at their enable logic, up to 40 um from
+  # those roots, and the ICGx1 gates drove that wire at up to 174 ps of slew
+  # at SS (run t19). The feed from the register tree below now covers that
+  # distance with buffers.
+  set beside 0
+  foreach net $tree {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      set inst [$iterm getInst]
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal] || [dummy_clock_load $load]} continue
+        lassign [$load getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+      if {!$loads || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
+      $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+      $inst setPlacementStatus PLACED
+      incr beside
+    }
+  }
+  detailed_placement
+  utl::info FLW 88 "$beside clock gates beside the loads of their outputs"
+  estimate_parasitics -placement
   # the register tree: nets on the way from root to an ungated register
   set register_nets {}
   set register_arrivals {}
@@ -789,4 +820,71 @@ proc advance_late_subtrees {root_net target tolerance wire_delay reach} {
     incr moved
   }
   return $moved
+}
+
+# A clock net that drives registers and also buffers, gates or blocks is no
+# leaf, so its registers were never a clock end of the balance: the ingress
+# registers of lanes 0 and 1 hung on such a net beside a repeater, and stood
+# 102.5 ps before the mean at SS after a first clock ECO (run t19). The
+# registers of each such net below root move to a leaf buffer of their own
+# at their centre, fed from the same net, and become an end. The net loses
+# its wires, if it had any. Returns the number of nets split.
+proc below_clock_root {net root} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq [$root getName]} { return 1 }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return 0 }
+    set input [clock_input_pin [$driver getInst]]
+    if {$input eq ""} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc split_mixed_clock_nets {root_net buffer prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![below_clock_root $net $root_net]} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dummy_clock_load $iterm]} continue
+      set load [[$iterm getInst] getMaster]
+      if {[$load isSequential] && ![string match ICG* [$load getName]] && ![$load isBlock]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {![llength $registers] || !$others} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name ${prefix}_$split
+    set leaf [odb::dbInst_create $block $master $name]
+    $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block clknet_$name]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr split
+  }
+  return $split
 }

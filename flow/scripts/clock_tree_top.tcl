@@ -45,6 +45,20 @@ utl::info FLW 37 [format "group 4 gate at %.1f %.1f um, %.1f um from the centre 
   [expr {double($gate_x) / $micron}] [expr {double($gate_y) / $micron}] \
   [expr {(abs($gate_x - $centre_x) + abs($gate_y - $centre_y)) / double($micron)}] $sinks]
 
+# the functional clock gates
+# The top's 103 functional clock gates come from synthesis as ICGx1, and
+# group 4's reached 174 ps of slew at their outputs at SS in the project's
+# clock slew check (run t19). They take the kit's ICGx2, as the partition's do.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 89 "$swapped clock gates take [$gate_master getName]"
+
 set select_registers {}
 foreach inst [$block getInsts] {
   if {[regexp {group_select\\?\[[0-4]} [$inst getName]]} {
@@ -197,6 +211,16 @@ utl::info FLW 44 "$repeated repeaters on the clock network's long wires"
 # network is legalised before each balance is measured.
 detailed_placement
 
+# registers off mixed nets
+# The repeaters and the gates' taps leave registers on nets that also drive
+# buffers, gates or partitions, which the balance below does not count as
+# ends. Until run t19 the clock ECO split them off after routing and
+# balanced them with no extracted wires for the new nets, and the egress
+# registers of lane 7 on such a leaf stood 55 ps before the mean at SS. They
+# move to leaf buffers of their own here, before the balance.
+utl::info FLW 98 "[split_mixed_clock_nets [[$block findBTerm clk] getNet] $clock_delay_buffer clkleafm] mixed clock nets: their registers on a leaf buffer of their own"
+detailed_placement
+
 # one arrival for every clock end
 # The builder left group 4's registers spread over about 250 ps at SS (run
 # t16: ungated 864.8 to 1,156.5 ps, gated 909.4 to 1,081.8 ps right after
@@ -326,7 +350,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # repair
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

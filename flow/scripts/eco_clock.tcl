@@ -12,6 +12,7 @@
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/macro_clock.tcl
 source $::env(FLOW_DIR)/scripts/clock_network.tcl
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set final $::env(BUILD_DIR)/6_final
 set output $::env(BUILD_DIR)/6_clk
 set signoff_run $::env(ECO_SIGNOFF)
@@ -28,16 +29,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 
-set fillers {}
-foreach cell_name $fill_cells {
-  foreach flavour {L R SL} {
-    lappend fillers [regsub {_L$} $cell_name _$flavour]
-  }
-}
-remove_fillers
-# The global router follows the edits from here (see eco_hold.tcl).
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-global_route -start_incremental
+eco_begin
 set unchanged {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {PLACED FIRM}} {
@@ -46,66 +38,10 @@ foreach inst [$block getInsts] {
 }
 
 # registers off mixed nets
-# A clock net that drives registers and also buffers, gates or blocks is no
-# leaf, so its registers were never a clock end of the balance: the ingress
-# registers of lanes 0 and 1 hang on such a net beside a repeater, and stood
-# 102.5 ps before the mean at SS after a first clock ECO (run t19). Their
-# registers move to a leaf buffer of their own at their centre, fed from the
-# same net, and become an end.
-proc below_clock_root {net root} {
-  while {$net ne "NULL"} {
-    if {[$net getName] eq [$root getName]} { return 1 }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return 0 }
-    set input [clock_input_pin [$driver getInst]]
-    if {$input eq ""} { return 0 }
-    set net [$input getNet]
-  }
-  return 0
-}
+# The tree stage moves the registers of mixed clock nets onto leaf buffers
+# of their own (split_mixed_clock_nets); later repairs can make new ones.
 set root_net [[$block findBTerm clk] getNet]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![below_clock_root $net $root_net]} continue
-  set registers {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [dummy_clock_load $iterm]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-      lappend registers $iterm
-    } else {
-      incr others
-    }
-  }
-  if {![llength $registers] || !$others} continue
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $registers {
-    lassign [$iterm getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set name clkeco_leaf_$split
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
-  $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-  $leaf setPlacementStatus PLACED
-  [$leaf findITerm A] connect $net
-  set leaf_net [odb::dbNet_create $block clknet_$name]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm Y] connect $leaf_net
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $leaf_net
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr split
-}
+set split [split_mixed_clock_nets $root_net $clock_delay_buffer clkeco_leaf]
 utl::info FLW 84 "$split mixed clock nets: their registers on a leaf buffer of their own"
 
 # the balance on the extracted wires
@@ -149,29 +85,5 @@ foreach entry $unchanged {
 }
 check_placement -verbose
 
-# routing
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_clk_drc.rpt -verbose 1
-set file [open $::env(REPORTS_DIR)/6_clk_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$markers} {
-  utl::error FLW 82 "$markers routing violations remain after the clock ECO, see reports/6_clk_drc.rpt"
-}
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
-}
-if {[llength $open]} {
-  utl::error FLW 83 "[llength $open] nets without wires after the clock ECO: [lrange $open 0 4]"
-}
-
-# fill and results
-filler_placement $fillers
-check_placement -verbose
-global_connect
-write_db $output.odb
-write_def $output.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $output.v
+# routing, fill and results
+eco_finish {} $output "clock ECO"

@@ -8,6 +8,7 @@
 # wires and are routed again with the rest left as they are. Writes
 # 6_eco.odb, .def, .v and .spef beside the input database.
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/eco_common.tcl
 # ECO_INPUT names the routed database it starts from (the clock ECO's
 # 6_clk, or 6_final).
 set final $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
@@ -56,18 +57,7 @@ foreach table $tables {
 utl::info FLW 61 "[llength $tables] endpoint tables, [dict size $hold] hold endpoints"
 
 # buffer chains
-set fillers {}
-foreach cell_name $fill_cells {
-  foreach flavour {L R SL} {
-    lappend fillers [regsub {_L$} $cell_name _$flavour]
-  }
-}
-remove_fillers
-# The global router follows the edits from here, so that the new nets get
-# guides: started after them, it routed none of them (run t17's first ECO
-# left 1,417 nets open, which sign-off's parasitics and LVS checks found).
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-global_route -start_incremental
+eco_begin
 set unchanged {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -120,39 +110,7 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# routing of the changed nets
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$markers} {
-  utl::error FLW 64 "$markers routing violations remain after the ECO, see reports/6_eco_drc.rpt"
-}
-# every net with a driver and a load has wires
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
-}
-if {[llength $open]} {
-  utl::error FLW 75 "[llength $open] nets without wires after the ECO: [lrange $open 0 4]"
-}
-
-# fill and results
-filler_placement $fillers
-check_placement -verbose
-global_connect
-write_db $eco.odb
-write_def $eco.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $eco.v
+# routing of the changed nets, fill and results
+eco_finish $touched $eco "hold ECO"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco.spef

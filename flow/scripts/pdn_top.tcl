@@ -32,7 +32,11 @@ for {set column 0} {$bump_pitch * ($column + 0.5) < [$die dx] / 1000.0} {incr co
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -66,6 +70,48 @@ for {set k 1} {$k < [llength $partitions]} {incr k} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -number_of_straps 1 \
     -offset [format %.3f [expr {$centre - 0.816 - $core_x}]]
 }
+
+# Rows that end at an SRAM's or a partition's halo hang from the M5 pair
+# before their end, up to one M5 pitch away, while inner rows are fed from
+# both sides within half of it. The clock buffers at the row ends beside
+# event SRAM 0 dropped 2.03% on VDD, against 1.0% 9 um further on (run t19),
+# so each such row end takes an M5 pair of its own over its last sites,
+# unless a pair of the regular pitch already lies within a micron of it.
+set micron [$block getDbUnitsPerMicron]
+set pair [expr {2 * $m5_width + $m5_spacing}]
+set core_x_min [$core xMin]
+set core_x_max [$core xMax]
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $core_x_min} { dict set row_ends [$box xMin] start }
+  if {[$box xMax] < $core_x_max} { dict set row_ends [$box xMax] end }
+}
+set end_pairs 0
+dict for {x side} $row_ends {
+  set x [expr {double($x) / $micron}]
+  # the pair over the row's last sites, on a 4 nm grid inside the row
+  if {$side eq "start"} {
+    set left [expr {ceil(($x + 0.004) / 0.004) * 0.004}]
+  } else {
+    set left [expr {floor(($x - $pair - 0.004) / 0.004) * 0.004}]
+  }
+  # the regular pairs near it
+  set k [expr {floor(($left - $core_x - $m5_offset) / $m5_pitch)}]
+  set skip 0
+  foreach j [list [expr {$k - 1}] $k [expr {$k + 1}] [expr {$k + 2}]] {
+    set regular [expr {$core_x + $m5_offset + $j * $m5_pitch}]
+    set inside [expr {$side eq "start" ? $regular >= $x && $regular - $x < 1.0 : \
+      $regular + $pair <= $x && $x - $regular - $pair < 1.0}]
+    set clash [expr {$left < $regular + $pair + $m5_spacing && $regular < $left + $pair + $m5_spacing}]
+    if {$inside || $clash} { set skip 1 }
+  }
+  if {$skip} continue
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -number_of_straps 1 -offset [format %.3f [expr {$left - $core_x}]]
+  incr end_pairs
+}
+utl::info FLW 87 "[dict size $row_ends] row ends beside blocks, $end_pairs M5 pairs added over them"
 
 # pdngen's default via arrays between these straps break the cut spacing rules
 # of V6 and V8, so their cuts are spread to a legal pitch.

@@ -78,6 +78,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 20
 set clock_balance_percentile 90
 set clock_balance_tolerance 10
+set clock_gate_master ICGx2_ASAP7_75t_R
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_buffer_delay 25
 set clock_wire_delay 0.6
@@ -87,6 +88,11 @@ set cts_hold_margin 5
 # estimate (run t9), and with repair 20% under the limit 29 pins were still
 # over it, by up to 24% (run t13), so repair aims 35% under it.
 set slew_margin 35
+# Repair after the tree also repeats data nets longer than max_wire_length
+# (um): a BUFx3 drove 114 um of the west-east traffic to one inverter at
+# 386.5 ps of slew by sign-off's extraction, where the flow's estimate had
+# kept it under the margin (run t19).
+set max_wire_length 90
 # About 650 scan hops between the top's gated branches need hold buffers at
 # FF, which ran into the stock limit of 20% of the instances (run t4).
 set hold_buffer_percent 40
