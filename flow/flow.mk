@@ -191,6 +191,12 @@ powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 # where the descriptor ports' hold buffers stand (runs/closure_t15.rst).
 powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_network.tcl
 powassan_rl_GRT_ENV :=
+# The top's global routing leaves hold to the tree stage and the hold ECO
+# (flow/scripts/global_route_top.tcl); the partition's runs the shared script.
+rl_partition_GRT_SCRIPT := $(SCRIPTS)/global_route.tcl
+rl_partition_GRT_INPUTS :=
+powassan_rl_GRT_SCRIPT := $(SCRIPTS)/global_route_top.tcl
+powassan_rl_GRT_INPUTS := $(SCRIPTS)/global_route_top.tcl
 # Each level's final database: the partition's is the filled and extracted
 # route, the top's that of the hold ECO on it (flow/scripts/eco_hold.tcl).
 rl_partition_FINAL := 6_final
@@ -210,8 +216,8 @@ $(1)-cts: $(1)-scan
 
 $(1)-global-route: $(1)-cts
 	@$(STAGE) $$($(1)_DIR)/5_1_grt.odb $$($(1)_DIR)/logs/5_1_grt.log \
-	  $$($(1)_DIR)/4_cts.odb $(GRT_INPUTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
-	  env $$($(1)_ENV) $$($(1)_GRT_ENV) $(OPENROAD) $(SCRIPTS)/global_route.tcl
+	  $$($(1)_DIR)/4_cts.odb $(GRT_INPUTS) $$($(1)_GRT_INPUTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
+	  env $$($(1)_ENV) $$($(1)_GRT_ENV) $(OPENROAD) $$($(1)_GRT_SCRIPT)
 
 $(1)-route: $(1)-global-route
 	@$(STAGE) $$($(1)_DIR)/5_route.odb $$($(1)_DIR)/logs/5_2_route.log \

@@ -15,11 +15,17 @@ set final $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_I
 set eco $::env(BUILD_DIR)/6_eco
 set signoff_run $::env(ECO_SIGNOFF)
 set target $::env(ECO_HOLD_TARGET)
-# The chains are of BUFx2 (R), about 9 ps a stage at FF and 16 ps at SS
-# beside the pin, and 10 ps of setup slack at SS must stay.
+# The chains are of BUFx2 (R), about 9 ps a stage at FF beside the pin, and
+# 10 ps of setup slack at SS must stay. A stage was taken at 16 ps at SS
+# until run t20, whose first hold ECO then cost the endpoints 2.0 ps of setup
+# at SS for each ps of hold gained at FF (median of 1,317 endpoints, 2.4 at
+# the 90th percentile) and up to 31 ps a stage at SS among the egress
+# registers, where the legaliser puts the buffers further away: 28 endpoints
+# fell below zero, the worst from +61.5 to -30.9 ps. A stage now counts 32 ps
+# at SS.
 set cell BUFx2_ASAP7_75t_R
 set step_fast 9.0
-set step_slow 16.0
+set step_slow 32.0
 set setup_room 10.0
 
 read_db $final.odb
@@ -109,6 +115,14 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# access points of every pin
+# Detailed routing stopped on a register's SE pin beside the new buffers,
+# on a scan enable net that the ECO had not touched, for want of an access
+# point (run t20's first hold ECO, DRT-1231, also with a free site kept beside
+# each new buffer), so the access points of every instance are
+# computed first.
+pin_access
 
 # routing of the changed nets, fill and results
 eco_finish $touched $eco "hold ECO"
