@@ -512,12 +512,11 @@ the same measure.
 Known misses
 ------------
 
-The partition signs off (run p11). The top's sign-off is open (run t19, the
-last routed top: t17's route after the clock and hold ECOs, record "Top clock
-tree balanced at its ends"), and its misses at the ports bear on
-integration. The views, the chain map and the IR maps of this document still
-come from the runs they name (p6, t9, t13); they have not been built from
-t19.
+The partition signs off (run p11). The top's sign-off is open (run t20, the
+last routed top, record "Top clock gates, mixed nets, row-end supply and a
+setup ECO"), and its misses at the ports bear on integration. The views,
+the chain map and the IR maps of this document still come from the runs
+they name (p6, t9, t13); they have not been built from t20.
 
 .. list-table::
    :header-rows: 1
@@ -528,25 +527,16 @@ t19.
      - limit
      - run
    * - setup, function mode, SS
-     - -55.5 ps on 73 endpoints: 56 from the ``verdict_ready`` inputs into
-       the egress FIFOs' pointers, 9 from the event ring's ``rr`` into clock
-       gate enables, 6 from the core reset's synchroniser, 2 others
+     - -12.8 ps on 28 ``send_*`` registers from the core reset's
+       synchroniser
      - 0
-     - t19
+     - t20
    * - hold, function mode and capture, FF
-     - -34.7 ps on 86 egress FIFO inputs from ``verdict_ready`` (-32.8 ps in
-       capture)
+     - -41.3 ps on 88 egress FIFO inputs from ``verdict_ready`` (-40.6 ps in
+       capture, -22.2 ps at TT)
      - 0
-     - t19
+     - t20
    * - clock slew
-     - 64.2 ps at TT on one event ring register pin
+     - 103.9 ps at TT on the 8 register pins of one leaf buffer
      - 60 ps
-     - t19
-   * - signal slew
-     - one pin at 386.5 ps at SS
-     - 320 ps
-     - t19
-   * - IR drop, function
-     - 2.025% on VDD and 1.922% on VSS at 77.04 mW
-     - 1.9%
-     - t19
+     - t20

@@ -1270,6 +1270,39 @@ balances the ends again on sign-off's own parasitics, after moving the
 registers of every clock net that also drives buffers or gates onto a leaf
 buffer of their own (record "Top clock tree balanced at its ends").
 
+From run t20 on, the top's 103 functional clock gates are ICGx2, group 4's
+97 stand beside the roots of their own subtrees before they take the clock
+from its register tree, and the registers of every clock net that also
+drives buffers, gates or partitions move onto a leaf buffer of their own at
+the tree stage, before the balance (record "Top clock gates, mixed nets,
+row-end supply and a setup ECO"). At the tree stage of run t20, at SS with
+the flow's estimate of the wires, in ps from the ``clk`` pin:
+
+.. list-table:: Clock branches of the top at the tree stage (run t20, SS, flow estimate)
+   :header-rows: 1
+
+   * - branch
+     - gate clock pin
+     - partition ``clk`` pin or leaves
+   * - group 0 (``u_partition0``)
+     - 563.8
+     - 584.6 (with the view's 240.9: 825.5)
+   * - group 1 (``u_partition1``)
+     - 566.3
+     - 584.5 (825.4)
+   * - group 2 (``u_partition2``)
+     - 559.2
+     - 576.8 (817.7)
+   * - group 3 (``u_partition3``)
+     - 555.7
+     - 576.3 (817.2)
+   * - group 4 (top), every leaf
+     - 104.9
+     - 799.6 to 938.8 (10% 806.2, median 818.1, 90% 833.0; target 811.1)
+
+After routing and the clock and setup ECOs, sign-off's extraction puts the core's
+registers at a median of 853.5 ps at SS and 485.3 ps at FF (run t20).
+
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival
 at the port registers. The descriptor registers and the ``desc_ready`` and

@@ -407,3 +407,36 @@ this table give each run's cause and fix.
      - 34,485
      - 4,460
      - `Top clock tree balanced at its ends <closure_t17.rst>`__
+   * - t20 (first global route)
+     - powassan_rl
+     - global route with hold repair, stopped: the incremental route after legalisation (13,430 um of moves) had not ended after 50 minutes; a whole route of that placement ended with 155 gcells over at the west edge
+     - -6.8 (tree stage)
+     - -6.8 (tree stage)
+     - -98.1 (tree stage)
+     - 155 (whole route)
+     - not run
+     - 30,130 (tree stage)
+     - n/a
+     - `Top clock gates, mixed nets, row-end supply and a setup ECO <closure_t20.rst>`__
+   * - t20a
+     - powassan_rl
+     - sign-off of run t20's first hold ECO (a stage of 16 ps at SS), SIGNOFF FAIL (slack, clocks open; the electrical and IR rows of the pending list, which pass, fail)
+     - -30.9
+     - -274
+     - -38.3 (FF)
+     - 0
+     - 0
+     - 32,640
+     - 4,424
+     - `Top clock gates, mixed nets, row-end supply and a setup ECO <closure_t20.rst>`__
+   * - t20
+     - powassan_rl
+     - ``make signoff`` after the clock, setup and hold ECOs: SIGNOFF FAIL as run, because the pending list still held rows for electrical and IR, which now pass; slack and clocks open, each listed
+     - -12.8
+     - -171
+     - -41.3 (FF)
+     - 0
+     - 0
+     - 32,586
+     - 4,420
+     - `Top clock gates, mixed nets, row-end supply and a setup ECO <closure_t20.rst>`__

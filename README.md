@@ -10,52 +10,55 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level after the clock and hold ECOs, run t19](runs/top_t19.png)
+![Top level after the clock, setup and hold ECOs, run t20](runs/top_t20.png)
 
-*Top level after routing and the clock and hold ECOs (run t19): the four partitions
-(grey) above the spine, the event SRAMs' columns at its centre kept free of
-cells, the event ring (purple) and the lane counters (olive) round them, the
-descriptor registers in columns at the west edge (orange) and the egress
-registers at the east edge (cyan).*
+*Top level after routing and the clock, setup and hold ECOs (run t20): the
+four partitions (grey) above the spine, the event SRAMs' columns at its
+centre kept free of cells, the event ring (purple) and the lane counters
+(olive) round them, the descriptor registers in columns at the west edge
+(orange) and the egress registers at the east edge (cyan).*
 
 **Status: not signed off.** Both levels are at full size and routed to GDS.
-The partition signs off (SIGNOFF PASS, run p11) in function, shift and
-capture, with power and IR for the attack workload and the shift phase, and
-its own clock slew, shift-slot IR and timing-view checks pass at SS and FF.
-The top has a new clock network (runs t17 to t19, `runs/closure_t17.rst`):
-group 4's gate takes the clock from the port's first buffer, its clock gates
-hang on its register tree, every clock end comes to one arrival at the tree
-stage (892.0 to 937.7 ps at SS, where run t16's builder left 250 ps of
-spread), and a clock ECO balances the ends again on sign-off's own
-parasitics of the routed top. Run t19 (t17's route with the clock and hold
-ECOs, p11's views) ends `SIGNOFF OPEN`: it passes DRC, LVS, routing,
-parasitics, crossings, equivalence, the function checks, hold in shift and
-at SS in capture, and port skew, but misses setup by 55.5 ps (73
-endpoints, most from the `verdict_ready` inputs into the egress FIFOs) and
-hold at FF by 34.7 ps on those inputs, clock slew
-on 1 pin (64.2 ps at TT), data slew on 1 pin and IR (2.025% on VDD and
-1.922% on VSS against 1.9%). Every miss is listed below and in
+The partition signs off (SIGNOFF PASS, run p11, again in this round's `make
+signoff`) in function, shift and capture, with power and IR for the attack
+workload and the shift phase, and its own clock slew, shift-slot IR and
+timing-view checks pass at SS and FF. The top was rebuilt from its floorplan
+in run t20 (`runs/closure_t20.rst`): every row end beside an SRAM or a
+partition takes an M5 supply pair, the functional clock gates are ICGx2 and
+stand beside their own subtrees, the registers of mixed clock nets take leaf
+buffers of their own before the balance (the tree's target fell from 905 to
+811 ps at SS), global routing leaves hold to the tree stage and the hold
+ECO, and a setup ECO (sizing and threshold swaps on sign-off's parasitics)
+runs between the clock and hold ECOs. Run t20 (`make signoff`) ended
+`SIGNOFF FAIL` only because the pending list still held rows for electrical
+and IR, which now pass; those rows are gone. It passes
+DRC, LVS, routing, parasitics, crossings, equivalence, the function checks,
+electrical (no slew or load over its limit), IR (1.54% on VDD, 1.29% on VSS
+against 1.9%) and port skew, but misses hold at FF by 41.3 ps on 88
+`verdict_ready` inputs into the egress FIFOs, setup by 12.8 ps on 28
+registers from the core reset's synchroniser, and clock slew at TT on the 8
+pins of one leaf (103.9 ps). Every miss is listed below and in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps signed off; top -55.5 ps (73 of 9,571 endpoints, 56 of them from the `verdict_ready` inputs) | p11 at 8702de8, t19 at fc98db0 |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF (signed off); top -34.7 ps at FF in function mode and -32.8 ps in capture (86 and 81 egress FIFO inputs from `verdict_ready`), shift +1.3 ps at FF | p11, t19 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps signed off; top -12.8 ps (28 of 9,571 endpoints, all `send_*` registers from the core reset's synchroniser) | p11 at 8702de8, t20 at 173d64c |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF (signed off); top -41.3 ps at FF in function mode and -40.6 ps in capture (88 egress FIFO inputs from `verdict_ready`), -22.2 ps at TT | p11, t20 |
 | throughput | 2,380.8 Mpps | 2,380.95 Mpps (testbench run `attack`) | f1 at 222531b |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | partition 17.4%, top 11.8% after global routing | p11, t17 |
+| SLVT share | at most 25% of cells | partition 17.4%, top 12.2% after global routing | p11, t20 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t19 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t20 |
 | scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t19 |
 | IR drop, partition, function | 0.5% (its share of 2.4%) | signed off (15.00 mW, SRAMs at the specification's figures) | p11 |
 | IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.33% in a 2 ns slot (five times the phase) | p11 |
-| IR drop, top | 1.9% | function 2.025% on VDD and 1.922% on VSS at 77.04 mW (each partition at 15.02 mW); shift slots 1.63% (the top's own) and 0.54% (the partitions') | t19 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 64.2 ps at TT on 1 event ring register pin by sign-off, and 174.1 ps at SS on 203 pins by the own check (the clock gates' output wires) | p11, t19 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's): the partition in p11, the top in t19 | p11, t19 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition (p10, p11) and 34,485 at the top after its ECOs, 104,181 in the block against about 101,000; hold buffers 1,642 a partition, and 7,918 at the top with 2,049 more from the hold ECO (t13: 4,978 and 757) | p11, t19 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF OPEN (slack, clocks, electrical, IR, each listed) | p11, t19 |
+| IR drop, top | 1.9% | function 1.54% on VDD and 1.29% on VSS at 76.1 mW (t19: 2.025% and 1.922%); shift slots 1.63% (the top's own) and 0.54% (the partitions') in t19 | t20, t19 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 103.9 ps at TT on the 8 pins of one leaf by sign-off | p11, t20 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's): the partition in p11, the top in t20 | p11, t20 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition (p10, p11) and 32,586 at the top after its ECOs, 102,282 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,008 more from the hold ECO (t19: 7,918 and 2,049) | p11, t20 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF FAIL as run, only for the pending rows of electrical and IR, which pass and are gone; slack and clocks open, each listed | p11, t20 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -87,7 +90,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-place` | both levels from RTL through detailed placement |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS, with its LEF and Liberty views |
-| `make powassan_rl-gds` | the top through clock tree, routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the hold ECO on its slacks, and GDS (`flow/scripts/eco_clock.tcl`, `flow/scripts/eco_hold.tcl`) |
+| `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`) |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay |
 | `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
@@ -117,37 +120,35 @@ reruns only when the content of its inputs changes.
 ## Open items
 
 Each stands in `signoff/pending` with its figure. The records are in
-`runs/closure.rst` (runs up to t14), `runs/closure_t15.rst` (t15, t16) and
-`runs/closure_t17.rst` (t17 to t19).
+`runs/closure.rst` (runs up to t14), `runs/closure_t15.rst` (t15, t16),
+`runs/closure_t17.rst` (t17 to t19) and `runs/closure_t20.rst` (t20).
 
-- Top setup (run t19): -55.5 ps at SS on 73 endpoints: 56 from the
-  `verdict_ready` inputs into the egress FIFOs' pointers (-55.5 ps), 9 from
-  the event ring's `rr` into clock gate enables (-49.3 ps; the gates now
-  take the clock ahead of their registers on the register tree), 6 from the
-  core reset's synchroniser (-9.8 ps, -53.5 ps in run t17 through buffers of
-  134 and 118 loads), and one each from `hold_valid` and `desc_valid`. Run
-  t18 capped the fanout at 32, and its global routing overflowed for a cause
-  not yet found.
-- Top hold at FF (run t19): -34.7 ps on 86 egress FIFO inputs from
-  `verdict_ready` (-32.8 ps in capture). Each input counts from one reference
-  register, so 5% OCV falls on both whole clock paths, and the hold ECO found
-  no setup room left on these paths.
-- Top hold buffers: 7,918 at the top after global routing and 2,049 from the
-  hold ECO (run t19), against 4,978 and 757 in run t13, whose group 4
-  registers took the clock at 665.5 ps at SS on average, against t17's
-  target of 905.2 ps. With its clock ends balanced the rest is OCV on the
-  clock paths that two registers don't share (570 to 660 ps at FF); the
-  classes are in the record.
-- Top IR: 2.025% on VDD and 1.922% on VSS against 1.9% at 77.04 mW (run
-  t19; t13 1.27% at 70.4 mW), at clock repeaters beside the event SRAMs: the
-  balanced tree's repeaters and delay buffers and the ECOs' buffers draw 9.59
-  mW of clock power. The shift slots pass (1.63% and 0.54%, run t19).
-- Top slew: 1 data pin at 386.5 ps at SS (run t19; t13 had 29); clock slew
-  64.2 ps at TT on 1 event ring register pin by sign-off (run t17: 109.4 ps
-  on 22). The project's own clock slew check, at SS and FF on sign-off's
-  extraction, finds 203 pins over 60 ps at SS and 48 at FF (worst 174.1 ps):
-  group 4's ICGx1 clock gates, moved onto the register tree, drive long
-  wires to the roots of their own subtrees.
+- Top hold at FF (run t20): -41.3 ps on 88 egress FIFO inputs from
+  `verdict_ready` (-40.6 ps in capture, -22.2 ps at TT). The egress registers
+  at the east edge, at the end of long repeated clock wires, meet the median
+  clock arrival at SS but stand 6 to 27 ps after it at FF, since the balance
+  is made at SS; each input counts from one reference register with 5% OCV
+  on both whole clock paths; and the same endpoints have a long setup path
+  from the same port, so the hold ECO's buffers, which cost 2.0 to 2.4 ps of
+  setup at SS for each ps of hold at FF, find no room (t19: -34.7 ps on 86).
+- Top setup (run t20): -12.8 ps at SS on 28 `send_*` registers from the core
+  reset's synchroniser. The setup ECO had them at -0.1 ps; the hold ECO then
+  routed their 118-load reset net again, and its buffer took 20 ps more (t19:
+  -55.5 ps on 73 endpoints, most of them `verdict_ready` inputs, which now
+  pass setup).
+- Top clock slew at TT (run t20): 103.9 ps on the 8 pins of one leaf buffer
+  (`clkbuf_leaf_9__19141_`, BUFx8) whose registers of lane 1's counters stand
+  48 um west and 34 um east of it, under the tree stage's 55 um reach
+  (`clock_register_reach`) for a far register's own leaf (t19: 64.2 ps on
+  one pin).
+- Top hold buffers: 4,852 from the tree stage's repair and 2,008 from the
+  hold ECO (run t20), against 7,918 and 2,049 in run t19 and 4,978 and 757
+  in run t13; the block holds 102,282 cells against about 101,000. Global
+  routing no longer repairs hold at the top (`flow/scripts/global_route_top.tcl`),
+  and the tree stage's repair of data nets over 90 um added 1,844 buffers on
+  1,434 nets, which cleared the data slew misses (one pin at 386.5 ps in
+  t19); whether a longer reach would do was not tried. The classes are in
+  the record.
 - Flat timing (run t19, p11 views): hold -32.6 ps at FF on all paths (the
   `verdict_ready` inputs) and -0.7 ps across partition 2's boundary at FF;
   setup -160.0 ps in function mode on `group_select[4]` into group gate 4's
@@ -155,9 +156,9 @@ Each stands in `signoff/pending` with its figure. The records are in
   case analysis turns it off; shift times it at +641.5 ps). Shift passes.
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
-  of `register_mean_arrival`, and the two ECO scripts share their fill and
-  routing checks. They stand as run for t17 to t19, so that the runs'
-  scripts are the committed ones.
+  of `register_mean_arrival`. They stand as run, so that the runs' scripts
+  are the committed ones. The ECO scripts' shared start, routing checks and
+  fill moved to `flow/scripts/eco_common.tcl` in run t20.
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
   the mode's clock, and the partition's group clock in shift pulses every 10
   ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
@@ -185,8 +186,6 @@ Each stands in `signoff/pending` with its figure. The records are in
   those two pins are not clock arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- `make signoff` was not run whole from a clean checkout in this round: the
-  partition (p11) and the top (t19) were signed off on their databases from
-  the committed scripts, one level at a time. Of the project's own checks,
-  clock slew and flat timing were run on t19; the shift simulation, the
-  targets check and the views were not.
+- `make signoff` ran whole on the build of this round (partition p11, top
+  t20), not from a clean checkout: the databases came from the committed
+  scripts stage by stage. The views and IR maps were not built from t20.
