@@ -242,6 +242,10 @@ What stays open
   leaf at the tree stage was not tried.
 - The repair of data nets over 90 um costs 1,844 buffers; a longer reach was
   not tried.
+- The own clock slew check at the top: a leaf whose far registers each take
+  a repeater from one driver; one leaf buffer for the far registers together,
+  and the mixed-net split before the repeaters rather than after, were not
+  tried.
 
 .. figure:: top_t20.png
 
@@ -252,3 +256,25 @@ What stays open
    egress registers at the east edge (cyan). Written by
    ``flow/scripts/picture_boxes.py`` and ``flow/scripts/picture.py`` from
    ``6_eco.odb``.
+
+The own checks of ``make signoff`` on run t20:
+
+- chains, the targets (5 of 5), the shift simulation on the final netlists
+  (88 of 88 chains intact; it fails on a broken chain and on an open group
+  gate), the partition's shift-slot IR (0.334% of 0.5%) and its timing view
+  at the boundary (and that check failing on a view of the wrong corner):
+  pass;
+- the top's shift slots by sign-off: 1.47% on VDD and 1.14% on VSS (its own
+  group, t19: 1.63%) and 0.54% and 0.50% (the partitions'), pass;
+- clock slew at the top: 99 of 9,810 pins over 60 ps at SS and 76 at FF,
+  worst 168.2 ps at SS at ``clkleafm_3/A``. The leaf net
+  ``clknet_2_2__leaf__19108_`` of the event ring's gated subtree drives
+  eleven BUFx12 repeaters, one for each register over 55 um from its driver
+  (``repeat_far_clock_loads``), and the leaf buffer ``clkleafm_3`` that the
+  mixed-net split made for its near registers; their inputs reach 161.6 to
+  168.2 ps. The clock gates' outputs now reach 41.7 ps (t19: 173.5 ps);
+- flat timing: function hold -41.7 ps at FF (the ``verdict_ready`` inputs)
+  and -7.0 ps at SS (``u_partition3/verdict_length[2]`` into the top's lane
+  counters, through the flow constraints that flat timing reads), setup
+  -12.8 ps (the reset paths); every partition's boundary passes, hold at
+  least +2.7 ps at FF (t19: -0.7 ps); shift passes.

@@ -54,8 +54,8 @@ pins of one leaf (103.9 ps). Every miss is listed below and in
 | scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t19 |
 | IR drop, partition, function | 0.5% (its share of 2.4%) | signed off (15.00 mW, SRAMs at the specification's figures) | p11 |
 | IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.33% in a 2 ns slot (five times the phase) | p11 |
-| IR drop, top | 1.9% | function 1.54% on VDD and 1.29% on VSS at 76.1 mW (t19: 2.025% and 1.922%); shift slots 1.63% (the top's own) and 0.54% (the partitions') in t19 | t20, t19 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 103.9 ps at TT on the 8 pins of one leaf by sign-off | p11, t20 |
+| IR drop, top | 1.9% | function 1.54% on VDD and 1.29% on VSS at 76.1 mW (t19: 2.025% and 1.922%); shift slots 1.47% (the top's own) and 0.54% (the partitions') | t20 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 103.9 ps at TT on the 8 pins of one leaf by sign-off, and 168.2 ps at SS on 99 pins by the own check (a leaf net with eleven repeaters) | p11, t20 |
 | DRC and LVS | clean | both levels clean (no marker beyond a stock block's): the partition in p11, the top in t20 | p11, t20 |
 | size | about 21,000 a partition, 17,000 top | 17,424 cells a partition (p10, p11) and 32,586 at the top after its ECOs, 102,282 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,008 more from the hold ECO (t19: 7,918 and 2,049) | p11, t20 |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF FAIL as run, only for the pending rows of electrical and IR, which pass and are gone; slack and clocks open, each listed | p11, t20 |
@@ -149,11 +149,19 @@ Each stands in `signoff/pending` with its figure. The records are in
   1,434 nets, which cleared the data slew misses (one pin at 386.5 ps in
   t19); whether a longer reach would do was not tried. The classes are in
   the record.
-- Flat timing (run t19, p11 views): hold -32.6 ps at FF on all paths (the
-  `verdict_ready` inputs) and -0.7 ps across partition 2's boundary at FF;
-  setup -160.0 ps in function mode on `group_select[4]` into group gate 4's
-  enable, a path that the flow constraints used there keep (function mode's
-  case analysis turns it off; shift times it at +641.5 ps). Shift passes.
+- Own checks on run t20 (in `make signoff`): chains, the shift simulation on
+  the final netlists (88 of 88 chains intact, and it fails on a broken chain
+  and on an open group gate), the targets, the partition's shift-slot IR
+  and its timing view at the boundary pass. The top's clock slew check fails
+  on 99 pins at SS and 76 at FF (worst 168.2 ps at SS, 174.7 ps at FF): one
+  leaf net of the event ring's gated subtree drives eleven BUFx12 repeaters,
+  one for each register over 55 um away, plus the leaf split off for its
+  near registers; the clock gates now pass (t19: 203 pins, 174.1 ps at the
+  ICGx1 gates' output wires). Flat timing: hold -41.7 ps at FF (the
+  `verdict_ready` inputs) and -7.0 ps at SS (`u_partition3/verdict_length[2]`
+  into the top's lane counters), setup -12.8 ps (the reset paths); every
+  partition's boundary passes (t19: -0.7 ps at FF across partition 2);
+  shift passes.
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`. They stand as run, so that the runs' scripts
@@ -165,7 +173,7 @@ Each stands in `signoff/pending` with its figure. The records are in
   times the shift phase's drop (0.33% of 0.5%, run p11). Asked again in this
   round (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
   refuses: "holds no whole cycle". The top's slots are whole cycles of its 2
-  ns test clock and `signoff` judges them (run t19: 1.63% and 0.54% of
+  ns test clock and `signoff` judges them (run t20: 1.47% and 0.54% of
   1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list.
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
