@@ -278,3 +278,20 @@ The own checks of ``make signoff`` on run t20:
   counters, through the flow constraints that flat timing reads), setup
   -12.8 ps (the reset paths); every partition's boundary passes, hold at
   least +2.7 ps at FF (t19: -0.7 ps); shift passes.
+
+IR maps of run t20, drawn by ``flow/scripts/ir_map.py`` (``make ir-maps``)
+from the sign-off runs of ``make signoff``, in bins of 2 um:
+
+- ``ir_top_t20_func_vdd.png`` and ``ir_top_t20_func_vss.png``: the attack
+  workload, worst 1.54% on VDD (at 275.0 um, 2.4 um, below event SRAM 0,
+  among the tree stage's delay buffers) and 1.29% on VSS (at 4.7 um, 5.9 um,
+  among the descriptor registers at the west edge);
+- ``ir_top_t20_shift_vdd.png``: the top's own group's shift slot, a whole
+  2 ns cycle of its test clock (1.47%);
+- ``ir_top_t20_shift_partitions_vdd.png``: the partitions' shift slot
+  (0.54%).
+
+.. figure:: ir_top_t20_func_vdd.png
+
+   Static drop on VDD of run t20 for the attack workload (worst 1.54%),
+   from ``make ir-maps``.
