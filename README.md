@@ -196,4 +196,5 @@ Each stands in `signoff/pending` with its figure. The records are in
   The RTL is frozen, so it stays until an RTL change is called for.
 - `make signoff` ran whole on the build of this round (partition p11, top
   t20), not from a clean checkout: the databases came from the committed
-  scripts stage by stage. The views and IR maps were not built from t20.
+  scripts stage by stage. The IR maps of t20 are in `runs/` (record of run
+  t20); the views were not built from t20.
