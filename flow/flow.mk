@@ -249,13 +249,14 @@ powassan_rl-gds: rl_partition-gds
 # timing of that database gives the setup ECO its parasitics, for repair by
 # cell sizing and threshold swaps alone (flow/scripts/eco_setup.tcl, 6_setup).
 # Sign-off's timing of that one then gives every endpoint's slack in every
-# mode and corner, and the hold ECO puts delay buffers in front of those still
-# short of hold and routes them (flow/scripts/eco_hold.tcl, 6_eco).
+# mode and corner, and the hold ECO puts delay buffers on the shortest paths
+# of those still short of hold, where the setup slack on its parasitics
+# leaves room, and routes them (flow/scripts/eco_hold.tcl, 6_eco).
 ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
 CLOCK_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.clock
 SETUP_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.setup
 ECO_HOLD_TARGET ?= 8
-CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
+CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
 SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
 ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
 .PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-setup-eco \
@@ -296,7 +297,8 @@ powassan_rl-setup-timing: powassan_rl-setup-eco
 powassan_rl-eco: powassan_rl-setup-timing
 	@$(STAGE) $(powassan_rl_DIR)/6_eco.odb $(powassan_rl_DIR)/logs/6_eco.log \
 	  $(powassan_rl_DIR)/6_setup.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(SETUP_TIMING_DIR).json $$(ls $(SETUP_TIMING_DIR)/timing/*/*/sta.tsv) -- \
+	  $(SETUP_TIMING_DIR).json $$(ls $(SETUP_TIMING_DIR)/timing/*/*/sta.tsv) \
+	  $(SETUP_TIMING_DIR)/parasitics/SS.spef $(SETUP_TIMING_DIR)/parasitics/FF.spef -- \
 	  env $(powassan_rl_ENV) ECO_INPUT=6_setup ECO_SIGNOFF=$(SETUP_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 

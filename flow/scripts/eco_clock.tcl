@@ -12,6 +12,7 @@
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/macro_clock.tcl
 source $::env(FLOW_DIR)/scripts/clock_network.tcl
+source $::env(FLOW_DIR)/scripts/clock_repair.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set final $::env(BUILD_DIR)/6_final
 set output $::env(BUILD_DIR)/6_clk
@@ -30,12 +31,7 @@ foreach corner {SS FF} {
 }
 
 eco_begin
-set unchanged {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-    lappend unchanged [list $inst [$inst getPlacementStatus]]
-  }
-}
+set touched {}
 
 # registers off mixed nets
 # The tree stage moves the registers of mixed clock nets onto leaf buffers
@@ -43,6 +39,22 @@ foreach inst [$block getInsts] {
 set root_net [[$block findBTerm clk] getNet]
 set split [split_mixed_clock_nets $root_net $clock_delay_buffer clkeco_leaf]
 utl::info FLW 84 "$split mixed clock nets: their registers on a leaf buffer of their own"
+
+# clock nets with slow edges
+# Run t20's sign-off read 103.9 ps of clock slew at TT on the 8 registers of
+# one BUFx8 leaf that stood 48 um west and 34 um east of it, under the tree
+# stage's reach for a far register's own leaf. On the extraction, every
+# clock net whose loads see more than clock_slew_split ps at SS takes a copy
+# of its driver for each group of its loads (split_slow_clock_nets), before
+# the balance measures the ends.
+# New and changed nets take 0.29 fF of wire a micron until they are extracted
+# (run t20's extraction: 28.0 fF on the 97 um net from clkrep_359_1 to
+# clkrep_359_2).
+set clock_slew_split 50
+set wire_cap 0.29
+lassign [split_slow_clock_nets $root_net $clock_slew_split 0.8 $wire_cap clkeco_split] split_nets upsized
+utl::info FLW 105 "[llength $split_nets] clock nets split or changed and [llength $upsized] drivers made stronger for their slew"
+lappend touched {*}$split_nets
 
 # the balance on the extracted wires
 # balance_clock_ends estimates the wires from the placement first; here the
@@ -59,31 +71,77 @@ rename estimate_parasitics {}
 rename ::estimate_parasitics_placement estimate_parasitics
 utl::info FLW 81 [format "%d delay buffers bring the extracted clock ends to %.1f ps" $added $target]
 
+# straight feeds for subtrees late at FF
+# The builder's trunk to the east edge runs up and down the spine's centre
+# first (straighten_late_subtrees); the subtrees whose ends all stand late
+# at FF get straight chains, and RVT delay ahead of them for the time that
+# saves at SS.
+lassign [straighten_late_subtrees $root_net $clock_balance_tolerance 8 $clock_repeater_reach $wire_cap \
+  BUFx4_ASAP7_75t_R clkeco_straight] straightened straight_out straight_in straight_nets
+utl::info FLW 114 "$straightened subtrees late at FF made straight: $straight_out chain buffers out, $straight_in RVT delay buffers in"
+lappend touched {*}$straight_nets
+
+# the fast corner's balance of ungated ends
+# Ungated leaves late at FF take RVT cells in their own part of the path and
+# give back the SS delay that adds from the balance's delay buffers there
+# (refine_fast_corner).
+lassign [refine_fast_corner $root_net $target $clock_balance_tolerance 8 {clkeco clkbal clkbal1 clkbal2}] \
+  refined swapped removed refine_nets
+utl::info FLW 109 "$refined leaves late at FF: $swapped cells to RVT, $removed delay buffers out"
+lappend touched {*}$refine_nets
+
+# the core reset's synchroniser ahead of the target
+# Its last stage drives the synchronous reset of about 2,000 registers over
+# the whole top through a buffer tree that took 921 ps at SS to the send_*
+# registers (run t20), which missed setup by 12.8 ps with the synchroniser
+# 25 ps after the median clock arrival. Its two registers take their clock
+# reset_advance ps before the target from a net of their own clock path, after
+# the balance so that nothing brings them back. They are no scan flops and
+# their input is the asynchronous rst_n, so only their own loads see the
+# earlier edge, and the hold ECO answers for the short ones.
+set reset_advance 60
+lappend touched {*}[advance_registers {u_core_reset_sync.stage*} $target $reset_advance \
+  $clock_delay_buffer $sram_buffer_delay $clock_wire_delay clkeco_adv]
+
 # nets that changed: the chains' own and the nets they were cut from
-set touched {}
 foreach inst [$block getInsts] {
   if {![string match clkeco_* [$inst getName]]} continue
   set input [[$inst findITerm A] getNet]
   if {![string match clknet_clkeco_* [$input getName]]} {
-    lappend touched $input
+    lappend touched [$input getName]
   }
 }
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set touched [lsort -unique $touched]
 
 # placement of the new buffers alone
+# The drivers made stronger are legalised with the new buffers.
+set resized {}
+foreach name $upsized {
+  dict set resized $name 1
+}
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {![string match clkeco_* [$inst getName]] && ![dict exists $resized [$inst getName]] &&
+      [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend unchanged [list $inst [$inst getPlacementStatus]]
+  }
+}
 foreach entry $unchanged {
   [lindex $entry 0] setPlacementStatus LOCKED
+}
+# the placer leaves firm cells where they are
+foreach name $upsized {
+  [$block findInst $name] setPlacementStatus PLACED
 }
 detailed_placement
 foreach entry $unchanged {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
+foreach name $upsized {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # routing, fill and results
-eco_finish {} $output "clock ECO"
+eco_finish $touched $output "clock ECO"

@@ -1,12 +1,13 @@
 # Hold ECO on the routed top, from a sign-off run's own endpoint slacks
 #
 # Reads every mode's and corner's endpoint table (timing/MODE/CORNER/sta.tsv)
-# of the sign-off run in ECO_SIGNOFF, and puts a chain of delay buffers in
-# front of each endpoint whose hold slack anywhere is under ECO_HOLD_TARGET
-# (ps), as long as its setup slack at the slow corner leaves room for them.
-# Only the new buffers are placed; the nets whose pins changed lose their
-# wires and are routed again with the rest left as they are. Writes
-# 6_eco.odb, .def, .v and .spef beside the input database.
+# of the sign-off run in ECO_SIGNOFF, and for each endpoint whose hold slack
+# anywhere is under ECO_HOLD_TARGET (ps) puts chains of delay buffers on its
+# shortest path, at the input pins where the setup slack at SS leaves room
+# for them (the flow's timer on sign-off's parasitics finds the path and
+# the slacks). Only the new buffers are placed; the nets whose pins changed
+# lose their wires and are routed again with the rest left as they are.
+# Writes 6_eco.odb, .def, .v and .spef beside the input database.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
 # ECO_INPUT names the routed database it starts from (the clock ECO's
@@ -62,6 +63,111 @@ foreach table $tables {
 }
 utl::info FLW 61 "[llength $tables] endpoint tables, [dict size $hold] hold endpoints"
 
+# the flow's timer on sign-off's parasitics
+# Sign-off's tables say which endpoints are short of hold and by how much;
+# the flow's timer, on sign-off's extraction of the same database with the
+# flow constraints (test pins free, so every mode's paths are timed), gives
+# each one's shortest path and the setup slack at every pin along it.
+set ::clock_tree_built 1
+read_sdc constraints/$level.flow.sdc
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+source $platform/setRC.tcl
+foreach corner {SS FF} {
+  set spef $signoff_run/parasitics/$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 100 "no sign-off parasitics $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+# Where the delay goes
+# Until run t20 every chain stood in front of its endpoint, and so delayed
+# the endpoint's every path: the verdict_ready inputs' shortest path into an
+# egress FIFO register (through an OR3) and their longest (through an OAI21)
+# meet only at the last gate, and the endpoint's setup slack at SS left no
+# room for the hold delay that the shortest one needed at FF. The delay now
+# goes on the shortest path at the input pins whose setup slack (the worst
+# over every path through the pin, both corners) has room for it, the most
+# room first. Each pin's room counts the delay already put on the same path,
+# since one setup path may pass both pins. The endpoint's own pin stands for
+# sign-off's setup slack there too. A pin keeps the longest chain that any
+# endpoint asks of it.
+proc setup_room_at {pin_name setup_dict margin} {
+  set pin [get_pins $pin_name]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} {
+    set slack inf
+  }
+  if {[dict exists $setup_dict $pin_name]} {
+    set slack [expr {min($slack, [dict get $setup_dict $pin_name])}]
+  }
+  return [expr {$slack - $margin}]
+}
+
+proc hold_path_pins {pin_name} {
+  set ends [find_timing_paths -to [get_pins $pin_name] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  # The path's pins, from its start: only the input pins after its
+  # last port or clock net (the startpoint) can take delay.
+  set pins {}
+  foreach pin [lreverse [[[lindex $ends 0] path] pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      set pins {}
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      set pins {}
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend pins [string map {\\[ [ \\] ]} [get_full_name $pin]]
+    }
+  }
+  return $pins
+}
+
+set plan {}
+set short 0
+set on_path 0
+dict for {pin slack} $hold {
+  if {$slack >= $target} continue
+  set need [expr {int(ceil(($target - $slack) / $step_fast))}]
+  set candidates {}
+  foreach candidate [hold_path_pins $pin] {
+    lappend candidates [list $candidate [setup_room_at $candidate $setup $setup_room]]
+  }
+  if {![llength $candidates]} {
+    set candidates [list [list $pin [setup_room_at $pin $setup $setup_room]]]
+  }
+  set spent 0.0
+  set placed 0
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    if {$placed >= $need} break
+    lassign $entry candidate room
+    set room [expr {$room - $spent}]
+    set count [expr {$room == inf ? $need - $placed : min($need - $placed, int(floor($room / $step_slow)))}]
+    if {$count <= 0} continue
+    if {![dict exists $plan $candidate] || [dict get $plan $candidate] < $count} {
+      dict set plan $candidate $count
+    }
+    if {$candidate ne $pin} {
+      incr on_path $count
+    }
+    incr placed $count
+    set spent [expr {$spent + $count * $step_slow}]
+  }
+  if {$placed < $need} {
+    utl::warn FLW 62 [format "%s: hold %.1f ps wants %d buffers, setup room for %d on its path" $pin $slack $need $placed]
+    incr short
+  }
+}
+
 # buffer chains
 eco_begin
 set unchanged {}
@@ -72,28 +178,14 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 set added 0
-set short 0
-dict for {pin slack} $hold {
-  if {$slack >= $target} continue
-  set count [expr {int(ceil(($target - $slack) / $step_fast))}]
-  set room inf
-  if {[dict exists $setup $pin]} {
-    set room [expr {[dict get $setup $pin] - $setup_room}]
-  }
-  set allowed [expr {$room == inf ? $count : int(floor($room / $step_slow))}]
-  if {$allowed < $count} {
-    utl::warn FLW 62 [format "%s: hold %.1f ps wants %d buffers, setup room for %d" $pin $slack $count $allowed]
-    set count [expr {max(0, $allowed)}]
-    incr short
-  }
-  if {$count == 0} continue
+dict for {pin count} $plan {
   set sta_pin [get_pins $pin]
   set separator [string last / $pin]
   # the database escapes the brackets of bus registers' names
   set inst_name [string map {[ {\[} ] {\]}} [string range $pin 0 [expr {$separator - 1}]]]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    utl::error FLW 65 "no instance for endpoint $pin"
+    utl::error FLW 65 "no instance for pin $pin"
   }
   set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
   lappend touched [[$iterm getNet] getName]
@@ -104,7 +196,7 @@ dict for {pin slack} $hold {
     incr added
   }
 }
-utl::info FLW 63 "$added delay buffers in front of [llength $touched] endpoints, $short short of setup room"
+utl::info FLW 63 "$added delay buffers at [dict size $plan] pins ($on_path of them on paths ahead of their endpoint), $short endpoints short of setup room"
 
 # placement of the new buffers alone
 foreach inst $unchanged {
