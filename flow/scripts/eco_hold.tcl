@@ -25,9 +25,13 @@ set target $::env(ECO_HOLD_TARGET)
 # fell below zero, the worst from +61.5 to -30.9 ps. A stage now counts 32 ps
 # at SS.
 set cell BUFx2_ASAP7_75t_R
-set step_fast 9.0
 set step_slow 32.0
 set setup_room 10.0
+# A miss is counted in stages of its own corner: 9 ps at FF, 14 at TT and
+# 24 at SS. Run t21's first pass counted every miss at 9 ps a stage, put
+# about 16 stages in front of inputs that missed hold by 129 ps at SS in
+# capture, and left those inputs' capture setup at -98 ps.
+set hold_steps {FF 9.0 TT 14.0 SS 24.0}
 
 read_db $final.odb
 set block [ord::get_db_block]
@@ -35,13 +39,16 @@ set block [ord::get_db_block]
 # endpoint slacks
 # A row: slack, min or max, check, ..., slack in ns, endpoint pin, startpoint.
 set hold {}
+set hold_corners {}
 set setup {}
+set setup_test {}
 set tables [glob -nocomplain $signoff_run/timing/*/*/sta.tsv]
 if {[llength $tables] == 0} {
   utl::error FLW 60 "no endpoint table in $signoff_run/timing"
 }
 foreach table $tables {
   set corner [file tail [file dirname $table]]
+  set mode [file tail [file dirname [file dirname $table]]]
   set file [open $table]
   while {[gets $file line] >= 0} {
     set fields [split $line "\t"]
@@ -53,9 +60,15 @@ foreach table $tables {
       if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} {
         dict set hold $pin $slack
       }
+      if {![dict exists $hold_corners $pin $corner] || $slack < [dict get $hold_corners $pin $corner]} {
+        dict set hold_corners $pin $corner $slack
+      }
     } elseif {$check eq "setup" && $corner eq "SS"} {
       if {![dict exists $setup $pin] || $slack < [dict get $setup $pin]} {
         dict set setup $pin $slack
+      }
+      if {$mode ne "func" && (![dict exists $setup_test $pin] || $slack < [dict get $setup_test $pin])} {
+        dict set setup_test $pin $slack
       }
     }
   }
@@ -82,6 +95,133 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 
+# The global router follows every edit from here (eco_begin).
+eco_begin
+
+# Data nets with slow edges
+# Run t21's second hold ECO left 35 loads of one net of the core reset's
+# buffer tree (place5314, BUFx10 with 118 loads in a strip of 3.5 by 22 um)
+# at up to 339 ps of slew at SS against 320, with 108 ps of delay in its
+# wire, and its parent net at 245 ps; the first pass, routed otherwise,
+# had passed. Each data net driven by a buffer whose loads see more than
+# data_slew_split (ps) at SS on sign-off's parasitics falls into groups, by
+# halving the widest along its longer side, as many as the slew is over
+# 60% of the limit, and each group takes a copy of the driver at its centre,
+# fed from the driver's own input net. The new nets and the changed feeds
+# take a lumped wire load of 0.29 fF a micron until they are extracted.
+set data_slew_split 230.0
+set data_slew_limit 320.0
+proc estimate_data_net_load {net} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} return
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+  set_load [expr {$length * 0.29}] [get_nets [$net getName]]
+}
+set split_touched {}
+set split_count 0
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0.0
+  foreach iterm $loads {
+    set slew [get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  if {$worst > $data_slew_split} { lappend slow_nets [list [$net getName] $worst] }
+}
+foreach entry $slow_nets {
+  lassign $entry net_name worst
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set old [$driver getInst]
+  set master [$old getMaster]
+  set feed [[$old findITerm A] getNet]
+  set wanted [expr {min([llength $loads], int(ceil($worst / (0.6 * $data_slew_limit))))}]
+  set groups [list $loads]
+  while {[llength $groups] < $wanted} {
+    set widest -1
+    set widest_span -1
+    set axis 1
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      set xs {}
+      set ys {}
+      foreach iterm [lindex $groups $g] {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength [lindex $groups $g]] > 1 && max($span_x, $span_y) > $widest_span} {
+        set widest $g
+        set widest_span [expr {max($span_x, $span_y)}]
+        set axis [expr {$span_x >= $span_y ? 1 : 2}]
+      }
+    }
+    if {$widest < 0} break
+    set sorted [lsort -command [list apply {{axis a b} {
+      set pa [lindex [$a getAvgXY] $axis]
+      set pb [lindex [$b getAvgXY] $axis]
+      expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+    }} $axis] [lindex $groups $widest]]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $widest $widest [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  utl::info FLW 116 [format "%s: %.1f ps of slew on %d loads, %d copies of %s" $net_name $worst [llength $loads] \
+    [llength $groups] [$old getName]]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name eco_split_$split_count
+    incr split_count
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed
+    set copy_net [odb::dbNet_create $block eco_split_net_$name]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    estimate_data_net_load $copy_net
+  }
+  foreach iterm [$old getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+  }
+  odb::dbInst_destroy $old
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  odb::dbNet_destroy $net
+  estimate_data_net_load $feed
+  lappend split_touched [$feed getName]
+}
+utl::info FLW 117 "[llength $slow_nets] data nets over $data_slew_split ps of slew split into $split_count copies of their drivers"
+
 # Where the delay goes
 # Until run t20 every chain stood in front of its endpoint, and so delayed
 # the endpoint's every path: the verdict_ready inputs' shortest path into an
@@ -106,77 +246,123 @@ proc setup_room_at {pin_name setup_dict margin} {
   return [expr {$slack - $margin}]
 }
 
-proc hold_path_pins {pin_name} {
-  set ends [find_timing_paths -to [get_pins $pin_name] -path_delay min -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return {}
+# The shortest paths to an endpoint in the flow's timer, up to count, each
+# as {input pins after its start, slack in ps}
+proc hold_paths {pin_name count} {
+  set ends [find_timing_paths -to [get_pins $pin_name] -path_delay min -group_path_count $count \
+    -endpoint_path_count $count -unique_paths_to_endpoint]
+  set paths {}
+  foreach end $ends {
+    # The path's pins, from its start: only the input pins after its
+    # last port or clock net (the startpoint) can take delay.
+    set pins {}
+    foreach pin [lreverse [[$end path] pins]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        set pins {}
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        set pins {}
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins [string map {\\[ [ \\] ]} [get_full_name $pin]]
+      }
+    }
+    if {[llength $pins]} {
+      lappend paths [list $pins [expr {[$end slack] * 1e12}]]
+    }
   }
-  # The path's pins, from its start: only the input pins after its
-  # last port or clock net (the startpoint) can take delay.
-  set pins {}
-  foreach pin [lreverse [[[lindex $ends 0] path] pins]] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL"} {
-      set pins {}
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      set pins {}
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lappend pins [string map {\\[ [ \\] ]} [get_full_name $pin]]
-    }
-  }
-  return $pins
+  return $paths
 }
 
 set plan {}
 set short 0
-set on_path 0
 dict for {pin slack} $hold {
   if {$slack >= $target} continue
-  set need [expr {int(ceil(($target - $slack) / $step_fast))}]
-  set candidates {}
-  foreach candidate [hold_path_pins $pin] {
-    lappend candidates [list $candidate [setup_room_at $candidate $setup $setup_room]]
+  set worst_corner FF
+  dict for {corner corner_slack} [dict get $hold_corners $pin] {
+    if {$corner_slack == $slack} { set worst_corner $corner }
   }
-  if {![llength $candidates]} {
-    set candidates [list [list $pin [setup_room_at $pin $setup $setup_room]]]
-  }
-  set spent 0.0
-  set placed 0
-  foreach entry [lsort -real -decreasing -index 1 $candidates] {
-    if {$placed >= $need} break
-    lassign $entry candidate room
-    set room [expr {$room - $spent}]
-    set count [expr {$room == inf ? $need - $placed : min($need - $placed, int(floor($room / $step_slow)))}]
-    if {$count <= 0} continue
-    if {![dict exists $plan $candidate] || [dict get $plan $candidate] < $count} {
-      dict set plan $candidate $count
+  set step [dict get $hold_steps $worst_corner]
+  set need 0
+  dict for {corner corner_slack} [dict get $hold_corners $pin] {
+    if {$corner_slack < $target} {
+      set need [expr {max($need, int(ceil(($target - $corner_slack) / [dict get $hold_steps $corner])))}]
     }
-    if {$candidate ne $pin} {
-      incr on_path $count
+  }
+  # The flow constraints keep the test pins free and cut hold between the
+  # core and APB clocks, so where the flow's shortest path is not the one
+  # sign-off failed (the synchronisers' first hop, timed in shift and
+  # capture where both domains take the test clock), or no path is found,
+  # the delay goes in front of the endpoint alone. The room at a pin ahead
+  # is never more than the endpoint's own setup slack in shift and capture,
+  # whose clocks and port budgets (the APB inputs against the tester's 800
+  # ps in capture) the flow's timer does not have. Every shortest path that
+  # the flow's timer finds short, by sign-off's measure, takes its own
+  # share: run t21's second hold ECO mended the worst path into the lane
+  # counters' snapshot registers and left the next one at -14.7 ps.
+  set own_room [setup_room_at $pin $setup $setup_room]
+  set test_room [expr {[dict exists $setup_test $pin] ? [dict get $setup_test $pin] - $setup_room : inf}]
+  set paths [hold_paths $pin 8]
+  set jobs {}
+  if {[llength $paths] && [lindex $paths 0 1] <= $slack + 15.0} {
+    set offset [expr {$slack - [lindex $paths 0 1]}]
+    foreach path $paths {
+      lassign $path path_pins path_slack
+      set path_need [expr {int(ceil(($target - ($path_slack + $offset)) / $step))}]
+      if {[lindex $paths 0] eq $path} { set path_need [expr {max($path_need, $need)}] }
+      if {$path_need > 0} { lappend jobs [list $path_pins $path_need] }
     }
-    incr placed $count
-    set spent [expr {$spent + $count * $step_slow}]
+  } else {
+    lappend jobs [list [list $pin] $need]
   }
-  if {$placed < $need} {
-    utl::warn FLW 62 [format "%s: hold %.1f ps wants %d buffers, setup room for %d on its path" $pin $slack $need $placed]
-    incr short
+  foreach job $jobs {
+    lassign $job path_pins path_need
+    set have 0
+    foreach candidate $path_pins {
+      if {[dict exists $plan $candidate]} { incr have [dict get $plan $candidate] }
+    }
+    if {$have >= $path_need} continue
+    set candidates {}
+    foreach candidate $path_pins {
+      set room [expr {$candidate eq $pin ? $own_room : min($test_room, [setup_room_at $candidate $setup $setup_room])}]
+      lappend candidates [list $candidate $room]
+    }
+    set spent [expr {$have * $step_slow}]
+    set placed $have
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+      if {$placed >= $path_need} break
+      lassign $entry candidate room
+      set room [expr {$room - $spent}]
+      set count [expr {$room == inf ? $path_need - $placed : min($path_need - $placed, int(floor($room / $step_slow)))}]
+      if {$count <= 0} continue
+      dict incr plan $candidate $count
+      incr placed $count
+      set spent [expr {$spent + $count * $step_slow}]
+    }
+    if {$placed < $path_need} {
+      utl::warn FLW 62 [format "%s: hold %.1f ps wants %d buffers on a path, setup room for %d" $pin $slack $path_need $placed]
+      incr short
+    }
   }
+}
+set on_path 0
+set at_ends 0
+dict for {candidate count} $plan {
+  if {[dict exists $hold $candidate]} { incr at_ends $count } else { incr on_path $count }
 }
 
 # buffer chains
-eco_begin
 set unchanged {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_split_* [$inst getName]]} {
     lappend unchanged $inst
   }
 }
-set touched {}
+set touched $split_touched
 set added 0
 dict for {pin count} $plan {
   set sta_pin [get_pins $pin]
@@ -196,7 +382,7 @@ dict for {pin count} $plan {
     incr added
   }
 }
-utl::info FLW 63 "$added delay buffers at [dict size $plan] pins ($on_path of them on paths ahead of their endpoint), $short endpoints short of setup room"
+utl::info FLW 63 "$added delay buffers at [dict size $plan] pins ($at_ends in front of endpoints, $on_path on paths ahead of them), $short paths short of setup room"
 
 # placement of the new buffers alone
 foreach inst $unchanged {
