@@ -28,8 +28,8 @@ requirement. The names of the runs are those of section "Verification plan" in
        ``!test_mode | !scan_en | group_select[k]``. Only the functional gates
        inside a group take ``scan_en``.
      - shift simulation on the final netlist, shift-mode timing with
-       ``shift_group0`` to ``shift_group4``, ``signoff`` ir in shift, testbench
-       run ``shift``
+       ``shift_group0`` to ``shift_group4`` and ``signoff`` ir in shift (runs
+       p11 and t21), testbench run ``shift``
    * - 2
      - Profile fields do not fit 46 bits. Maximum rate, minimum rate and burst
        at bucket precision take 16 + 16 + 20 = 52 bits before the step, shift
@@ -63,8 +63,9 @@ requirement. The names of the runs are those of section "Verification plan" in
      - The sweep and queued packets credit an interval twice. The sweep set
        last-update to now. A packet stamped earlier counted its elapsed time as
        zero but stored its older stamp, and the next packet was refilled for
-       the same gap again (0.65% over-admission at a 40-tick lag, and more
-       while descriptors wait).
+       the same gap again (0.65% over-admission at a 40-tick lag, worked from
+       the case rather than measured in a run, and more while descriptors
+       wait).
      - medium
      - A packet whose elapsed time counts as zero keeps the stored last-update
        time.
@@ -85,7 +86,7 @@ requirement. The names of the runs are those of section "Verification plan" in
      - One write pointer per event SRAM, each advancing by at most one per
        cycle.
      - testbench run ``attack`` and ``apb``, clock-crossing check in
-       ``signoff``
+       ``signoff`` (runs p11 and t21)
    * - 8
      - The merge has nowhere to hold events. Four lanes decide in the same
        cycle and the merge writes two. Two events were lost with the ring
@@ -101,7 +102,7 @@ requirement. The names of the runs are those of section "Verification plan" in
      - medium
      - Partition pins on M5.
      - floorplan check in CI (pin sides and layers), global route without
-       overflow at the pins
+       overflow at the pins (runs p11 and t20)
    * - 10
      - The outer banks of lane 1 face outward. With all outer columns in MY,
        these banks put their pins on the east boundary of the partition, away
@@ -119,8 +120,8 @@ requirement. The names of the runs are those of section "Verification plan" in
      - VDD and VSS in a checkerboard on the 50 um pitch, pad footprints as
        sources, a grid-only drop estimate before placement, and wider M8 and M9
        straps first if it misses.
-     - grid-only IR estimate at the floorplan, ``signoff`` ir in func and shift
-       at both levels
+     - grid-only IR estimate at the floorplan (run g1), ``signoff`` ir in func
+       and shift at both levels (runs p11 and t21)
    * - 12
      - The refresh sweep makes conforming packets that waited in a queue fail.
        With the fix of row 5 in place, the sweep still set last-update to now
@@ -131,7 +132,9 @@ requirement. The names of the runs are those of section "Verification plan" in
      - The quarter-wrap rule (the sweep acts only on buckets 16,384 ticks old
        or older and credits only up to ``now - 8,192``) and the queueing bound
        of 8,192 ticks at the front end.
-     - the test of this case in the reference model, testbench run ``time``
+     - the test of this case in the reference model
+       (``test_sweep_skips_young_bucket_then_exact_refills_pass`` in
+       ``model/tests/test_sweep.py``), testbench run ``time``
 
 Top clock structure
 -------------------
@@ -163,8 +166,8 @@ boundary and the entry to and exit from test mode through it.
      - All five select registers take the trunk net of the latest gate's
        clock pin and stand beside that gate, so the rotation has no skew and
        every enable launches at or after its gate's edge.
-     - shift simulation on the final netlist (run t13), flat timing in shift
-       at FF, testbench run ``stagger``
+     - shift simulation on the final netlist (runs t13 and t21), flat timing
+       in shift at FF (runs t13 and t21), testbench run ``stagger``
    * - 14
      - Two new hold exceptions rest on tester rules that were not written
        down. The shift constraints cut hold from the functional inputs and
@@ -198,10 +201,13 @@ boundary and the entry to and exit from test mode through it.
      - medium
      - The balance is judged by flat timing on the final netlists of both
        levels at SS and FF, which prints each branch's insertion delay and
-       the slacks across each partition's boundary.
-     - flat timing in func at SS and FF (run t13)
+       the slacks across each partition's boundary. From run t21 the clock
+       ECO also gives the top's subtrees that stand late at FF straight
+       chains and RVT delay for the time saved at SS.
+     - flat timing in func at SS and FF (runs t13 and t21)
    * - 18
      - Group 4's gate placement assumed 1,000 database units per micron.
      - low
      - The script takes the block's units.
-     - the FLW-0037 line of the tree stage (run t13)
+     - the FLW-0037 line of the tree stage (run t13, and run t20's tree
+       stage, quoted in the record of run t21)

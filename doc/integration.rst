@@ -14,20 +14,21 @@ verdicts leave on the east edge. The APB port is on the north edge, and
 from a bump array of its own on M9. Its ports and registers are specified in
 "Powassan-RL interface", and its design in "Powassan-RL specification".
 
-Figures here come from partition run p6 and top run t9 unless a row names
-another run. ``make views`` writes the views and the tables behind these
-figures into ``build/views/`` from whatever databases are in ``build/``, so a
-later run's figures are read from there.
+Figures here come from partition run p11 and top run t21, the runs whose
+databases the views were built from, unless a row names another run.
+``make views`` writes the views and the tables behind these figures into
+``build/views/`` from whatever databases are in ``build/``, so a later run's
+figures are read from there.
 
 Outline and pins
 ----------------
 
-The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, run t9). It uses every
+The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t21). It uses every
 layer from M1 to M9, with signals up to M7 and its supply grid and bump pads on
 M8 and M9, so the chip has no routing over it. All signal pins sit on the
 edges, and ``powassan_rl.pins.csv`` gives each pin's layer and centre.
 
-.. list-table:: Pins of ``powassan_rl`` (run t9)
+.. list-table:: Pins of ``powassan_rl`` (runs t9 to t21, the same in the pin list of run t21)
    :header-rows: 1
    :widths: 10 46 16 10 18
 
@@ -68,7 +69,7 @@ The west and east pins face the spine, which is the block's south 48 um. The
 APB pins gather at the centre of the north edge, where they reach the spine
 through the channel between partitions 1 and 2.
 
-The partition is 142.02 x 113.94 um (run p6), with all 303 signal pins on M5
+The partition is 142.02 x 113.94 um (runs p6 to p11), with all 303 signal pins on M5
 along its south edge and its supply on M6 straps. Its LEF abstract obstructs
 M1 to M6 whole.
 
@@ -82,7 +83,7 @@ function mode. ``pclk`` clocks the APB domain and is asynchronous to ``clk``.
 In test mode the APB domain takes group 4's clock instead, through
 ``rl_clock_mux``.
 
-.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t9)
+.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t21)
    :header-rows: 1
 
    * - clock
@@ -93,27 +94,26 @@ In test mode the APB domain takes group 4's clock instead, through
      - FF, mean (ps)
    * - ``clk``
      - 1.12 ns
-     - 255.3 to 757.6
-     - 631.8
-     - 162.7 to 470.0
-     - 366.6
+     - 669.8 to 912.1
+     - 779.3
+     - 426.4 to 602.6
+     - 499.6
    * - ``pclk``
      - 10 ns
-     - 269.2 to 338.3
-     - 304.7
-     - 148.7 to 199.8
-     - 175.6
+     - 201.6 to 286.2
+     - 246.5
+     - 119.0 to 167.3
+     - 145.3
 
-The earliest ``clk`` registers are the shift sequencer's, which sit ahead of
-the group gates, and the latest in run t9 are the ``desc_time_now`` output
-registers at the west edge. In run t9 the group gates drove the partitions'
-``clk`` pins unbuffered from the spine's centre. From run t13 on, each
-partition's gate stands beside its partition's pin and group 4's at the
-centre of the top's registers ("Powassan-RL specification", section
-"Clocking"), and the partitions' pins saw 22.6 to 25.9 ps of slew after
-global routing at SS in run t12. ``powassan_rl.clocks.*.rpt`` hold
-these figures at each corner, and the partition's own report gives its
-insertion of 174.3 to 256.7 ps at SS, with a mean of 221.4 ps (run p6).
+The earliest ``clk`` registers in run t21 are the core reset's synchronizer,
+which takes its clock 60 ps ahead of the others, and the latest are two lane
+counter registers on a late leaf (``gen_counters[0].u_lane_counters.pass_seen``).
+Each partition's gate stands beside its partition's pin and group 4's at the
+centre of the top's registers, and each branch's insertion at SS and FF is
+tabulated in "Powassan-RL specification", section "Clocking".
+``powassan_rl.clocks.*.rpt`` hold these figures at each corner, and the
+partition's own report gives its insertion of 166.5 to 261.9 ps at SS and
+109.4 to 170.5 ps at FF, with means of 216.3 and 135.1 ps (run p11).
 
 Port budgets
 ------------
@@ -122,7 +122,7 @@ Each budget counts from the mean clock arrival at the block's registers, the
 "mean" column above. The external delay is the chip's share of the cycle, and
 the rest belongs to the block. For example, a descriptor bit launched by a
 chip register must be at the west pin 504 ps after the launching edge reaches
-the block's registers, which at SS in run t9 is 631.8 + 504 = 1,135.8 ps
+the block's registers, which at SS in run t21 is 779.3 + 504 = 1,283.3 ps
 after that edge is at the ``clk`` pin. The budgets are those of
 "Powassan-RL interface", section "Port timing".
 
@@ -206,16 +206,18 @@ Supply and bumps
 
 The block has one supply, ``VDD`` at 0.70 V with ``VSS``. Its bump pads are
 16 um squares on a 50 um pitch, with VDD and VSS alternating in a
-checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, run t9). The first pad
+checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, runs t9 to t21). The first pad
 centre is at (25, 25) um from the block's south-west corner. The pads are the
 ``area`` rows of ``powassan_rl.pins.csv``.
 
 The supply is sized at 1.25 times the attack workload, in which all eight
 lanes run at full rate with every packet violating. The block then draws
-69.8 mW (run t9), so the sizing figure is 1.25 x 69.8 = 87.2 mW, or
-124.6 mA at 0.70 V and about 6.9 mA per VDD bump. Of the 69.8 mW, 50.1 mW
-are the partitions' SRAMs and 2.0 mW the event SRAMs, which are fixed figures
-(see below). Over the shift phase the block draws 15.7 mW (run t9).
+75.5 mW (run t21, with each partition at its own sign-off's 15.02 mW), so
+the sizing figure is 1.25 x 75.5 = 94.4 mW, or 134.9 mA at 0.70 V and
+about 7.5 mA per VDD bump. Of the 75.5 mW, 62.1 mW are the partitions and
+the event SRAMs, whose SRAM figures are fixed (see below), and 7.9 mW the
+top's clock. In the top's own shift slot the block draws 27.0 mW, and in
+the partitions' slot 42.1 mW (run t21).
 
 The static drop may be 3% of the supply at 1.25 times the workload, which is
 2.4% at the workload itself. The drops of the two levels add from bump to
@@ -233,24 +235,32 @@ are outside it.
      - run
    * - partition
      - attack
-     - 0.41%
+     - 0.35%
      - 0.5%
-     - p6
+     - p11
    * - top
      - attack
-     - 1.56%
+     - 1.53% (VDD), 1.28% (VSS)
      - 1.9%
-     - t9
+     - t21
    * - partition
-     - worst 2 ns shift slot, bounded at five times the shift phase
-     - 0.28%
+     - worst 2 ns shift slot, bounded at five times the shift phase's
+       0.067% (``checks/shift_ir.py``, since ``signoff`` judges whole cycles
+       of the partition's 10 ns shift clock only)
+     - 0.334%
      - 0.5%
-     - p6
+     - p11
    * - top
-     - worst 2 ns shift slot, bounded at five times the shift phase
-     - 1.885%
+     - its own group's 2 ns slot, a whole cycle of its test clock, judged by
+       ``signoff``
+     - 1.47% (VDD), 1.11% (VSS)
      - 1.9%
-     - t9
+     - t21
+   * - top
+     - the partitions' 2 ns slot, judged by ``signoff``
+     - 0.54% (VDD), 0.50% (VSS)
+     - 1.9%
+     - t21
 
 Test interface
 --------------
@@ -281,7 +291,7 @@ in any 2 ns. In shift and capture ``clk`` is the 2.0 ns test clock.
      - 0
      - test clock 2.0 ns, all groups pulsed on every cycle
 
-.. list-table:: Scan groups (run t9)
+.. list-table:: Scan groups (runs t9 to t21; the chain map of run t21 in the views)
    :header-rows: 1
 
    * - group
@@ -386,7 +396,7 @@ Shift simulation
 levels with the staggered group clocks and checks each group's pulses fall in
 its own slot.
 
-.. list-table:: Shift simulation on the final netlists (run t9 with p6)
+.. list-table:: Shift simulation on the final netlists (run t21 with p11, as in run t9 with p6)
    :header-rows: 1
 
    * - case
@@ -463,7 +473,7 @@ Partition timing view
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
 over 3 ps or a missing path. In run p11 every judged figure agrees within
-0.5 ps at both corners. ``make boundary-timing-catches`` shows the check
+3 ps at both corners (checked again in run t21's ``make signoff``). ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
 The view is written without OCV. The top's derates scale its clock-to-output
@@ -488,8 +498,9 @@ view is therefore optimistic at the partition's boundary.
      - 364.0
 
 Flat timing with the partition netlists in the top covers these paths, and
-in run t9 the paths across each partition's boundary pass in every mode at
-both corners, with at least 5.7 ps of hold at FF. Chip timing that must be
+in run t21 the paths across each partition's boundary pass in every mode at
+both corners, with at least 2.6 ps of hold at FF (run t9: 5.7 ps; runs t13
+and t19 missed by up to 3.0 ps). Chip timing that must be
 exact at the partitions' boundary uses ``rl_partition.v`` and its SPEF in
 place of the view.
 
@@ -505,18 +516,21 @@ SRAM, and the event ring's reads and writes.
 
 The SRAMs' power is fixed by the specification rather than taken from a
 model, at 1.5 mW a bank SRAM, 0.5 mW a profile SRAM and 1.0 mW an event SRAM
-in function mode, and 0.1 mW each in shift. These are 52.1 of the block's
-69.8 mW, so the power, the bump current and the IR drop above are estimates in
-the same measure.
+in function mode, and 0.1 mW each in shift. These are 52.0 of the block's
+75.5 mW in run t21 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
+2 event SRAMs at 1.0 mW), so the power, the bump current and the IR drop
+above are estimates in the same measure.
 
 Known misses
 ------------
 
-The partition signs off (run p11). The top's sign-off is open (run t20, the
-last routed top, record "Top clock gates, mixed nets, row-end supply and a
-setup ECO"), and its misses at the ports bear on integration. The views,
-the chain map and the IR maps of this document still come from the runs
-they name (p6, t9, t13); they have not been built from t20.
+The partition signs off (run p11). The top's sign-off is open in slack (run
+t21, record "Clock feeds at both corners, the reset synchroniser ahead and
+hold on shortest paths"), and its misses at the ports bear on integration:
+an integrator who holds ``verdict_ready`` to the budget's minimum of 0 ps
+after the mean clock arrival may see the egress FIFOs take a changing value
+at FF. The views, the chain map and the IR maps in ``runs/`` come from runs
+p11 and t21.
 
 .. list-table::
    :header-rows: 1
@@ -526,17 +540,18 @@ they name (p6, t9, t13); they have not been built from t20.
      - figure
      - limit
      - run
-   * - setup, function mode, SS
-     - -12.8 ps on 28 ``send_*`` registers from the core reset's
-       synchroniser
-     - 0
-     - t20
    * - hold, function mode and capture, FF
-     - -41.3 ps on 88 egress FIFO inputs from ``verdict_ready`` (-40.6 ps in
-       capture, -22.2 ps at TT)
+     - -21.1 ps on 67 egress FIFO inputs from ``verdict_ready`` (-20.5 ps in
+       capture, -5.9 ps at TT on 10)
      - 0
-     - t20
-   * - clock slew
-     - 103.9 ps at TT on the 8 register pins of one leaf buffer
+     - t21
+   * - hold, shift, FF
+     - -8.6 ps on 4 event ring registers (``hold_record`` into
+       ``ram_write_data``)
+     - 0
+     - t21
+   * - the project's own clock slew check
+     - 102.2 ps at SS on buffer inputs at the end of long single-load clock
+       nets (77 pins); every register clock pin is under the limit
      - 60 ps
-     - t20
+     - t21

@@ -1067,7 +1067,7 @@ pins are its M6 straps.
 Top
 ~~~
 
-The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`). The four partitions,
+The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t21). The four partitions,
 142.02 x 113.94 um each, stand in a row at the north with channels of at most
 10 um, which takes 4 x 142.02 + 3 x 8.75 = 594.3 um of the width. Their origins sit on a 0.432 um grid, a multiple of both the site
 width and the M5 track pitch, so that the partitions' M5 pins fall on the
@@ -1188,7 +1188,8 @@ final netlists with sign-off's parasitics.
 The branches meet within 60 ps at SS but drift apart at FF, where the top's
 registers take the edge 40 to 60 ps after the partitions', since the top's
 deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
-then misses by 0.3 and 3.0 ps in flat timing at FF, a listed miss.
+then missed by 0.3 and 3.0 ps in flat timing at FF in run t13; every
+partition's boundary passes in run t21 (hold at least +2.6 ps at FF).
 
 From run t15 on, the tree stage mends the builder's network before any
 repair: each leaf buffer moves to the centre of its registers, registers
@@ -1302,6 +1303,51 @@ the flow's estimate of the wires, in ps from the ``clk`` pin:
 
 After routing and the clock and setup ECOs, sign-off's extraction puts the core's
 registers at a median of 853.5 ps at SS and 485.3 ps at FF (run t20).
+
+From run t21 on, the clock ECO on the routed top also makes straight the
+chains of subtrees whose every register stands late at FF (the trunk to
+the east edge had climbed up and down the spine's centre through seven
+buffers), gives back the time that saves at SS as RVT delay buffers, whose
+delay falls more from SS to FF, takes the core reset's synchroniser 60 ps
+ahead of the target, splits slow leaves and gives slow trunk nets stronger
+drivers (record "Clock feeds at both corners, the reset synchroniser ahead
+and hold on shortest paths"). The flat timing of the final netlists of both
+levels with sign-off's parasitics gives each branch's insertion, in ps from
+the ``clk`` pin, the registers' mean with their least and greatest:
+
+.. list-table:: Clock branches of the top and the partitions, final netlists (run t21 with p11)
+   :header-rows: 1
+
+   * - branch
+     - gate clock pin, SS
+     - registers, SS
+     - gate clock pin, FF
+     - registers, FF
+   * - group 0 (``u_partition0``)
+     - 570.2
+     - 816.5 (772.7 to 846.3)
+     - 346.0
+     - 500.5 (479.3 to 526.6)
+   * - group 1 (``u_partition1``)
+     - 580.5
+     - 823.9 (780.0 to 853.6)
+     - 347.0
+     - 499.6 (478.4 to 525.7)
+   * - group 2 (``u_partition2``)
+     - 556.7
+     - 799.9 (756.0 to 829.6)
+     - 361.8
+     - 514.3 (493.1 to 540.4)
+   * - group 3 (``u_partition3``)
+     - 571.2
+     - 817.2 (773.3 to 846.9)
+     - 376.3
+     - 530.6 (509.5 to 556.8)
+   * - group 4 (top)
+     - 110.4
+     - 827.8 (754.7 to 912.1)
+     - 63.3
+     - 529.9 (478.6 to 602.6)
 
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival
@@ -1508,6 +1554,15 @@ this specification and "Powassan-RL interface". Its runs are listed below.
      - ``test_mode`` and ``scan_en`` sequences on the RTL
      - group sequencer, group gate enables, ``pclk`` multiplexer, reset bypass,
        constant scan outputs in func
+   * - ``stagger``
+     - traffic on all lanes with ``scan_en`` high outside test mode, then in
+       shift (RTL flops load D, so the staggered group clocks move the data
+       path) and in capture, then back to function; the ports sampled at
+       every falling edge
+     - each group's registers move only on the edges that clock that group
+       (group 4 at the ports, the partitions through their lanes' verdicts);
+       run outside sign-off's bench list, since it assumes flops that load D
+       in shift
    * - ``model_cases``
      - the case files of the reference model and the worked examples of this
        specification

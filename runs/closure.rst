@@ -1,4 +1,4 @@
-Closure of both levels (runs p8 to p10, t10 to t13)
+Closure of both levels (runs p8 to p10, t10 to t14)
 ===================================================
 
 Run t9 routed the top with five classes of misses: the descriptor inputs'

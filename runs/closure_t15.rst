@@ -1,5 +1,5 @@
-Top clock network, test-mode hold and shift slots (runs t15 and t16)
-======================================================================
+Top clock network, test-mode hold and shift slots (runs t15, t16 and p11)
+=========================================================================
 
 Run t13 left the top with misses in slack, electrical and clocks, a clock
 slew of 199 ps at SS in the project's own check, and the shift-slot IR

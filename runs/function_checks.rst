@@ -1,5 +1,5 @@
-Testbench, mutants and coverage (run f1)
-========================================
+Testbench, mutants and coverage (runs f1 and f2)
+================================================
 
 The testbench was run by ``signoff run --only bench,mutants,coverage`` at both
 levels (the partition is tested where it stands, as ``dut.u_partition0`` to

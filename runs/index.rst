@@ -219,7 +219,7 @@ this table give each run's cause and fix.
      - 25,482
      - 3,619
      - `Top clock tree <top_clock_tree.rst>`__
-   * - t9
+   * - t9 (clock tree)
      - powassan_rl
      - clock tree
      - +2.8
@@ -440,3 +440,47 @@ this table give each run's cause and fix.
      - 32,586
      - 4,420
      - `Top clock gates, mixed nets, row-end supply and a setup ECO <closure_t20.rst>`__
+   * - t21a
+     - powassan_rl
+     - run t20's route with the new clock ECO (straight RVT feeds, split leaves, stronger trunk drivers, reset synchroniser ahead), the setup ECO and a first hold ECO on shortest paths (every miss at 9 ps a stage); ``--only slack,clocks,electrical``
+     - +13.0
+     - 0
+     - -28.1 (FF); capture setup -98.0, shift hold -67.8 (SS)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `Clock feeds at both corners, the reset synchroniser ahead and hold on shortest paths <closure_t21.rst>`__
+   * - t21b
+     - powassan_rl
+     - second hold ECO (stages by corner, room capped by test-mode setup, endpoint chains where the flow's path is not sign-off's)
+     - +1.5
+     - 0
+     - -26.5 (FF); shift -14.7 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `Clock feeds at both corners, the reset synchroniser ahead and hold on shortest paths <closure_t21.rst>`__
+   * - t21c
+     - powassan_rl
+     - third hold ECO (every short path to an endpoint, slow data nets split); clocks and electrical pass
+     - +7.7
+     - 0
+     - -21.1 (FF); shift -8.6 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `Clock feeds at both corners, the reset synchroniser ahead and hold on shortest paths <closure_t21.rst>`__
+   * - t21
+     - powassan_rl
+     - ``make signoff`` on run t21c's database: SIGNOFF OPEN (slack and the record row open; clocks, electrical, IR, DRC and LVS pass); the partition (p11) SIGNOFF PASS again
+     - +7.7
+     - 0
+     - -21.1 (FF)
+     - 0
+     - 0
+     - 33,569
+     - 4,488
+     - `Clock feeds at both corners, the reset synchroniser ahead and hold on shortest paths <closure_t21.rst>`__

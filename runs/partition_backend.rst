@@ -1,4 +1,4 @@
-Partition back end (runs p3 to p5)
+Partition back end (runs p3 to p7)
 ==================================
 
 Runs p3 to p5 take ``rl_partition`` from the stitched placement (run p2)

@@ -1,5 +1,5 @@
-Top clock tree (run t3)
-=======================
+Top clock tree (runs t3 to t9)
+==============================
 
 Run t3 builds the top's tree on the placement of run t2, with the partition's
 views from its routed database (run p4). The partitions hang alone on group

@@ -10,55 +10,53 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level after the clock, setup and hold ECOs, run t20](runs/top_t20.png)
+![Top level after the clock, setup and hold ECOs, run t21](runs/top_t21.png)
 
-*Top level after routing and the clock, setup and hold ECOs (run t20): the
+*Top level after routing and the clock, setup and hold ECOs (run t21): the
 four partitions (grey) above the spine, the event SRAMs' columns at its
 centre kept free of cells, the event ring (purple) and the lane counters
 (olive) round them, the descriptor registers in columns at the west edge
 (orange) and the egress registers at the east edge (cyan).*
 
 **Status: not signed off.** Both levels are at full size and routed to GDS.
-The partition signs off (SIGNOFF PASS, run p11, again in this round's `make
+The partition signs off (SIGNOFF PASS, run p11, again in run t21's `make
 signoff`) in function, shift and capture, with power and IR for the attack
 workload and the shift phase, and its own clock slew, shift-slot IR and
-timing-view checks pass at SS and FF. The top was rebuilt from its floorplan
-in run t20 (`runs/closure_t20.rst`): every row end beside an SRAM or a
-partition takes an M5 supply pair, the functional clock gates are ICGx2 and
-stand beside their own subtrees, the registers of mixed clock nets take leaf
-buffers of their own before the balance (the tree's target fell from 905 to
-811 ps at SS), global routing leaves hold to the tree stage and the hold
-ECO, and a setup ECO (sizing and threshold swaps on sign-off's parasitics)
-runs between the clock and hold ECOs. Run t20 (`make signoff`) ended
-`SIGNOFF FAIL` only because the pending list still held rows for electrical
-and IR, which now pass; those rows are gone. It passes
-DRC, LVS, routing, parasitics, crossings, equivalence, the function checks,
-electrical (no slew or load over its limit), IR (1.54% on VDD, 1.29% on VSS
-against 1.9%) and port skew, but misses hold at FF by 41.3 ps on 88
-`verdict_ready` inputs into the egress FIFOs, setup by 12.8 ps on 28
-registers from the core reset's synchroniser, and clock slew at TT on the 8
-pins of one leaf (103.9 ps). Every miss is listed below and in
-`signoff/pending` with its figure and cause.
+timing-view checks pass at SS and FF. The top (run t21, `runs/closure_t21.rst`)
+keeps run t20's route and replaces its ECOs: the clock ECO now makes the
+trunk to the east edge straight and gives back the time it saves at SS as
+RVT delay, so that those registers come earlier at FF for the same arrival
+at SS, splits slow leaves and gives slow trunk nets stronger drivers, and
+takes the core reset's synchroniser 60 ps ahead; the hold ECO puts its delay
+on each short path where setup leaves room, not in front of the endpoint.
+Its `make signoff` ended `SIGNOFF OPEN`, open only in slack and in the
+record row that waits for a run that passes: setup passes in every mode
+(+7.7 ps), and clocks, electrical, IR (1.53% on VDD, 1.28% on VSS against
+1.9%), port skew, DRC, LVS, routing, parasitics, crossings, equivalence and
+the function checks pass. Hold misses at FF by 21.1 ps on 67 egress FIFO
+inputs from `verdict_ready` (-5.9 ps at TT) and by 8.6 ps on 4 event ring
+registers in shift. Every miss is listed below and in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps signed off; top -12.8 ps (28 of 9,571 endpoints, all `send_*` registers from the core reset's synchroniser) | p11 at 8702de8, t20 at 173d64c |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF (signed off); top -41.3 ps at FF in function mode and -40.6 ps in capture (88 egress FIFO inputs from `verdict_ready`), -22.2 ps at TT | p11, t20 |
-| throughput | 2,380.8 Mpps | 2,380.95 Mpps (testbench run `attack`) | f1 at 222531b |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps signed off; top +7.7 ps, every mode passes (t20: -12.8 ps on 28 reset paths) | p11 at 8702de8, t21 at 25c3ab6 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF (signed off); top -21.1 ps at FF in function mode and -20.5 ps in capture (67 egress FIFO inputs from `verdict_ready`), -5.9 ps at TT, -8.6 ps at FF in shift (4 event ring registers); t20: -41.3 ps on 88 | p11, t21 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | partition 17.4%, top 12.2% after global routing | p11, t20 |
+| SLVT share | at most 25% of cells | partition 17.4% (3,030 of 17,424), top 11.3% (3,785 of 33,569), final databases | p11, t21 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t20 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t19 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | signed off (15.00 mW, SRAMs at the specification's figures) | p11 |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.33% in a 2 ns slot (five times the phase) | p11 |
-| IR drop, top | 1.9% | function 1.54% on VDD and 1.29% on VSS at 76.1 mW (t19: 2.025% and 1.922%); shift slots 1.47% (the top's own) and 0.54% (the partitions') | t20 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top 103.9 ps at TT on the 8 pins of one leaf by sign-off, and 168.2 ps at SS on 99 pins by the own check (a leaf net with eleven repeaters) | p11, t20 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's): the partition in p11, the top in t20 | p11, t20 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition (p10, p11) and 32,586 at the top after its ECOs, 102,282 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,008 more from the hold ECO (t19: 7,918 and 2,049) | p11, t20 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF FAIL as run, only for the pending rows of electrical and IR, which pass and are gone; slack and clocks open, each listed | p11, t20 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t21 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t21 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t21's `make signoff`) |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t21's `make signoff`) |
+| IR drop, top | 1.9% | function 1.53% on VDD and 1.28% on VSS at 75.5 mW (t20: 1.54% and 1.29%); shift slots 1.47% (the top's own) and 0.54% (the partitions') | t21 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top passes sign-off (52.4 ps; t20: 103.9 ps at TT on 8 pins), and the own check fails on 77 buffer inputs at SS, worst 102.2 ps (t20: 99 pins, 168.2 ps) | p11, t21 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t21 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,569 at the top after its ECOs, 103,265 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 3,039 more from the hold ECO (t20: 2,008) | p11, t21 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF OPEN, open in slack (hold) and in the record row | p11, t21 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -120,48 +118,39 @@ reruns only when the content of its inputs changes.
 ## Open items
 
 Each stands in `signoff/pending` with its figure. The records are in
-`runs/closure.rst` (runs up to t14), `runs/closure_t15.rst` (t15, t16),
-`runs/closure_t17.rst` (t17 to t19) and `runs/closure_t20.rst` (t20).
+`runs/`: runs t1 to t9 in `top_placement.rst`, `top_clock_tree.rst` and
+`top_backend.rst`, t10 to t14 in `closure.rst`, t15, t16 and p11 in
+`closure_t15.rst`, t17 to t19 in `closure_t17.rst`, t20 in
+`closure_t20.rst` and t21 in `closure_t21.rst`.
 
-- Top hold at FF (run t20): -41.3 ps on 88 egress FIFO inputs from
-  `verdict_ready` (-40.6 ps in capture, -22.2 ps at TT). The egress registers
-  at the east edge, at the end of long repeated clock wires, meet the median
-  clock arrival at SS but stand 6 to 27 ps after it at FF, since the balance
-  is made at SS; each input counts from one reference register with 5% OCV
-  on both whole clock paths; and the same endpoints have a long setup path
-  from the same port, so the hold ECO's buffers, which cost 2.0 to 2.4 ps of
-  setup at SS for each ps of hold at FF, find no room (t19: -34.7 ps on 86).
-- Top setup (run t20): -12.8 ps at SS on 28 `send_*` registers from the core
-  reset's synchroniser. The setup ECO had them at -0.1 ps; the hold ECO then
-  routed their 118-load reset net again, and its buffer took 20 ps more (t19:
-  -55.5 ps on 73 endpoints, most of them `verdict_ready` inputs, which now
-  pass setup).
-- Top clock slew at TT (run t20): 103.9 ps on the 8 pins of one leaf buffer
-  (`clkbuf_leaf_9__19141_`, BUFx8) whose registers of lane 1's counters stand
-  48 um west and 34 um east of it, under the tree stage's 55 um reach
-  (`clock_register_reach`) for a far register's own leaf (t19: 64.2 ps on
-  one pin).
-- Top hold buffers: 4,852 from the tree stage's repair and 2,008 from the
-  hold ECO (run t20), against 7,918 and 2,049 in run t19 and 4,978 and 757
-  in run t13; the block holds 102,282 cells against about 101,000. Global
-  routing no longer repairs hold at the top (`flow/scripts/global_route_top.tcl`),
-  and the tree stage's repair of data nets over 90 um added 1,844 buffers on
-  1,434 nets, which cleared the data slew misses (one pin at 386.5 ps in
-  t19); whether a longer reach would do was not tried. The classes are in
-  the record.
-- Own checks on run t20 (in `make signoff`): chains, the shift simulation on
+- Top hold at FF (run t21): -21.1 ps on 67 egress FIFO inputs from
+  `verdict_ready` (-20.5 ps in capture, -5.9 ps at TT on 10). Each input
+  counts from a reference register at the mean clock arrival with 5% OCV on
+  both whole clock paths, so its shortest path needs about 66 ps at FF with
+  the capturing register at the mean; the egress registers still stand 0 to
+  15 ps after the median at FF where they meet it at SS (t20: 6 to 27 ps;
+  the clock ECO's straight RVT feed took about half of it), and the setup of
+  the same inputs at SS leaves no room on their shortest paths for the rest
+  (t20: -41.3 ps on 88).
+- Top hold in shift (run t21): -8.6 ps at FF on 4 event ring registers
+  (`hold_record` into `ram_write_data`), which the hold ECO's last pass left.
+- Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
+  3,039 from the hold ECO (run t21; t20: 2,008), since every short path to
+  an endpoint now takes its own share and the clock ECO left more short
+  paths (571 at FF against 423). The block holds 103,265 cells against about
+  101,000. The classes are in the record of run t20.
+- Own checks on run t21 (in `make signoff`): chains, the shift simulation on
   the final netlists (88 of 88 chains intact, and it fails on a broken chain
-  and on an open group gate), the targets, the partition's shift-slot IR
-  and its timing view at the boundary pass. The top's clock slew check fails
-  on 99 pins at SS and 76 at FF (worst 168.2 ps at SS, 174.7 ps at FF): one
-  leaf net of the event ring's gated subtree drives eleven BUFx12 repeaters,
-  one for each register over 55 um away, plus the leaf split off for its
-  near registers; the clock gates now pass (t19: 203 pins, 174.1 ps at the
-  ICGx1 gates' output wires). Flat timing: hold -41.7 ps at FF (the
-  `verdict_ready` inputs) and -7.0 ps at SS (`u_partition3/verdict_length[2]`
-  into the top's lane counters), setup -12.8 ps (the reset paths); every
-  partition's boundary passes (t19: -0.7 ps at FF across partition 2);
-  shift passes.
+  and on an open group gate), the targets, the partition's clock slew,
+  shift-slot IR and its timing view at the boundary pass. The top's clock
+  slew check fails on 77 pins at SS and 66 at FF, worst 102.2 ps at SS at
+  `clkrep_17_1/A`: buffer inputs at the end of long single-load clock nets,
+  which the clock ECO's slew repair does not touch; every register clock pin
+  is under 60 ps (t20: 99 pins, 168.2 ps). Flat timing: function hold -32.6
+  ps at FF (the `verdict_ready` inputs, counted from the mean of both levels'
+  registers), setup -1.1 ps at SS on the `rst_n` bound through the flow
+  constraints, shift hold -8.6 ps (as sign-off); every partition's boundary
+  passes (hold at least +2.6 ps at FF).
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`. They stand as run, so that the runs' scripts
@@ -170,12 +159,13 @@ Each stands in `signoff/pending` with its figure. The records are in
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
   the mode's clock, and the partition's group clock in shift pulses every 10
   ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
-  times the shift phase's drop (0.33% of 0.5%, run p11). Asked again in this
-  round (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
+  times the shift phase's drop (0.334% of 0.5%, run p11). Asked again with
+  run t21 (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
   refuses: "holds no whole cycle". The top's slots are whole cycles of its 2
-  ns test clock and `signoff` judges them (run t20: 1.47% and 0.54% of
+  ns test clock and `signoff` judges them (run t21: 1.47% and 0.54% of
   1.9%).
-- Mutants at the top: sign-off's draw catches 27 of 30 with its bench list.
+- Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
+  (run f1).
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
   `!test_mode` stuck at 1 in the group enables (run f2, and `make
   stagger-catches` in CI), but it assumes flops that load D in shift, so it
@@ -189,12 +179,13 @@ Each stands in `signoff/pending` with its figure. The records are in
 - The event SRAMs' read-clock taps on the APB side's tree
   (`flow/scripts/macro_clock.tcl`) aim at the APB registers' mean "arrival",
   which with `test_mode` free in the flow constraints includes its data
-  arrival through the clock mux (about 1.7 ns at SS in run t17's tree stage);
-  target and taps carry it alike, but the figures in the tree stage's log for
-  those two pins are not clock arrivals.
+  arrival through the clock mux; target and taps carry it alike, but the
+  figures in the tree stage's log for those two pins are not clock
+  arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- `make signoff` ran whole on the build of this round (partition p11, top
-  t20), not from a clean checkout: the databases came from the committed
-  scripts stage by stage. The IR maps of t20 are in `runs/` (record of run
-  t20); the views were not built from t20.
+- `make signoff` ran whole on the build of run t21 (partition p11, top
+  t21), not from a clean checkout: the databases came from the committed
+  scripts stage by stage, the top from run t20's route on. The views (`make
+  views`) and the IR maps (`make ir-maps`, in `runs/`) were built from those
+  databases and sign-off runs.
