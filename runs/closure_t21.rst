@@ -246,7 +246,15 @@ What stays open
   still 0 to 15 ps late at FF, their shortest paths have no setup room at
   SS for the delay that hold needs; a second straightening on the
   extraction of the first, or a feed for the egress leaves alone, was not
-  tried.
+  tried. Read on the final database (sign-off's extraction, the worst path
+  into ``u_egress.gen_lane[6].u_fifo.write_pointer[2]``): the capturing
+  clock runs through the ``clkbuf_3_5_0`` subtree, not the one that was made
+  straight, and its stages ``clkrep_338_1``, ``clkbuf_3_5_2`` and
+  ``clkrep_340_0`` fall only 1.40 to 1.43 times from SS to FF (40.7, 42.2
+  and 37.8 ps at SS: long wires); the RVT delay buffer the straightening put
+  ahead of one of its subtrees (``clkeco_straight_50``, BUFx4) took 45.3 ps
+  at SS and 30.1 ps at FF with its input wire, 1.50 times, against 1.96 in
+  the library at its load, since the legaliser put it away from its net.
 - The hold ECO now takes 3,039 buffers (t20: 2,008), since the clock ECO
   left more short paths (571 at FF against 423) and every short path to an
   endpoint now takes its own share.
