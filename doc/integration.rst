@@ -497,6 +497,14 @@ view is therefore optimistic at the partition's boundary.
      - 396.2, or 376.4 after the top's derate
      - 364.0
 
+At FF the routed partition gives, without and with OCV, a ``time_now[0]``
+setup margin of -57.3 and -45.6 ps, a ``desc_valid[0]`` hold margin of 77.5
+and 89.2 ps, 231.3 and 219.7 ps from ``clk`` to ``verdict_valid[0]`` at the
+earliest, and a ``clk`` insertion of 111.9 to 158.5 ps; every figure that
+``make boundary-timing`` judges agrees between view and routed partition
+within 3 ps at both corners (in run t21's ``make signoff``, on run p11's
+views).
+
 Flat timing with the partition netlists in the top covers these paths, and
 in run t21 the paths across each partition's boundary pass in every mode at
 both corners, with at least 2.6 ps of hold at FF (run t9: 5.7 ps; runs t13
