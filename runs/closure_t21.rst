@@ -255,6 +255,12 @@ What stays open
   ahead of one of its subtrees (``clkeco_straight_50``, BUFx4) took 45.3 ps
   at SS and 30.1 ps at FF with its input wire, 1.50 times, against 1.96 in
   the library at its load, since the legaliser put it away from its net.
+- Hold in shift on the 4 event ring registers (``hold_record`` into
+  ``ram_write_data``): a trial of the same hold ECO with up to 32 paths an
+  endpoint in place of 8 (on a copy of ``6_setup``, script not committed)
+  put 3,041 buffers and gave, by sign-off's ``--only slack``, -7.8 ps on 3
+  of them and -22.7 ps at FF on 72 ``verdict_ready`` inputs, so the path
+  count is not what leaves them; their cause was not traced.
 - The hold ECO now takes 3,039 buffers (t20: 2,008), since the clock ECO
   left more short paths (571 at FF against 423) and every short path to an
   endpoint now takes its own share.
