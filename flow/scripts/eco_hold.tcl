@@ -27,6 +27,13 @@ set target $::env(ECO_HOLD_TARGET)
 set cell BUFx2_ASAP7_75t_R
 set step_slow 32.0
 set setup_room 10.0
+# Where RVT stages don't fit, SLVT BUFx4 stages go in. Run t21's 3,039 ECO
+# buffers on sign-off's parasitics took 11.4 ps at FF and 29.5 ps at SS
+# (medians, 42.9 ps at the 90th percentile), and BUFx4 SLVT cells in their
+# place 12.7 ps and 25.8 ps (35.4 ps), so an SLVT stage counts as an RVT one
+# at FF and 28 ps at SS.
+set fast_cell BUFx4_ASAP7_75t_SL
+set fast_step_slow 28.0
 # A miss is counted in stages of its own corner: 9 ps at FF, 14 at TT and
 # 24 at SS. Run t21's first pass counted every miss at 9 ps a stage, put
 # about 16 stages in front of inputs that missed hold by 129 ps at SS in
@@ -280,6 +287,13 @@ proc hold_paths {pin_name count} {
 
 set plan {}
 set short 0
+proc plan_add {pin kind count} {
+  upvar #0 plan plan
+  set counts [expr {[dict exists $plan $pin] ? [dict get $plan $pin] : {0 0}}]
+  set index [expr {$kind eq "slow" ? 0 : 1}]
+  lset counts $index [expr {[lindex $counts $index] + $count}]
+  dict set plan $pin $counts
+}
 dict for {pin slack} $hold {
   if {$slack >= $target} continue
   set worst_corner FF
@@ -322,26 +336,57 @@ dict for {pin slack} $hold {
   foreach job $jobs {
     lassign $job path_pins path_need
     set have 0
+    set spent 0.0
     foreach candidate $path_pins {
-      if {[dict exists $plan $candidate]} { incr have [dict get $plan $candidate] }
+      if {[dict exists $plan $candidate]} {
+        lassign [dict get $plan $candidate] slow_count fast_count
+        incr have [expr {$slow_count + $fast_count}]
+        set spent [expr {$spent + $slow_count * $step_slow + $fast_count * $fast_step_slow}]
+      }
     }
     if {$have >= $path_need} continue
-    set candidates {}
+    set rooms {}
     foreach candidate $path_pins {
-      set room [expr {$candidate eq $pin ? $own_room : min($test_room, [setup_room_at $candidate $setup $setup_room])}]
-      lappend candidates [list $candidate $room]
+      lappend rooms [expr {$candidate eq $pin ? $own_room : min($test_room, [setup_room_at $candidate $setup $setup_room])}]
     }
-    set spent [expr {$have * $step_slow}]
+    # The whole rest goes at the pin nearest the endpoint that has room for
+    # it, so that every path through that pin shares it, and otherwise at
+    # the pins with the most room, in RVT stages if they fit and else in
+    # SLVT ones. Run t21's ECO gave each of the event ring's 8 shortest paths
+    # into ram_write_data[9] its own chain at the mux inputs, where the setup
+    # slack was largest, and a later pass, whose timer saw one short path,
+    # put it all on that path's mux input: either way the next path, from
+    # another record, stayed 8.6 ps short by sign-off's measure.
+    set rest [expr {$path_need - $have}]
     set placed $have
-    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    foreach kind {slow fast} {
+      set kind_step [expr {$kind eq "slow" ? $step_slow : $fast_step_slow}]
+      for {set index [expr {[llength $path_pins] - 1}]} {$index >= 0} {incr index -1} {
+        if {[lindex $rooms $index] - $spent >= $rest * $kind_step} {
+          plan_add [lindex $path_pins $index] $kind $rest
+          set placed $path_need
+          break
+        }
+      }
       if {$placed >= $path_need} break
-      lassign $entry candidate room
-      set room [expr {$room - $spent}]
-      set count [expr {$room == inf ? $path_need - $placed : min($path_need - $placed, int(floor($room / $step_slow)))}]
-      if {$count <= 0} continue
-      dict incr plan $candidate $count
-      incr placed $count
-      set spent [expr {$spent + $count * $step_slow}]
+      set candidates {}
+      set fits 0
+      foreach candidate $path_pins room $rooms {
+        lappend candidates [list $candidate $room]
+        set fits [expr {$fits + ($room == inf ? $rest : max(0, int(floor(($room - $spent) / $kind_step))))}]
+      }
+      if {$fits < $rest && $kind eq "slow"} continue
+      foreach entry [lsort -real -decreasing -index 1 $candidates] {
+        if {$placed >= $path_need} break
+        lassign $entry candidate room
+        set room [expr {$room - $spent}]
+        set count [expr {$room == inf ? $path_need - $placed : min($path_need - $placed, int(floor($room / $kind_step)))}]
+        if {$count <= 0} continue
+        plan_add $candidate $kind $count
+        incr placed $count
+        set spent [expr {$spent + $count * $kind_step}]
+      }
+      if {$placed >= $path_need} break
     }
     if {$placed < $path_need} {
       utl::warn FLW 62 [format "%s: hold %.1f ps wants %d buffers on a path, setup room for %d" $pin $slack $path_need $placed]
@@ -351,7 +396,10 @@ dict for {pin slack} $hold {
 }
 set on_path 0
 set at_ends 0
-dict for {candidate count} $plan {
+set fast_added 0
+dict for {candidate counts} $plan {
+  set count [tcl::mathop::+ {*}$counts]
+  incr fast_added [lindex $counts 1]
   if {[dict exists $hold $candidate]} { incr at_ends $count } else { incr on_path $count }
 }
 
@@ -364,7 +412,7 @@ foreach inst [$block getInsts] {
 }
 set touched $split_touched
 set added 0
-dict for {pin count} $plan {
+dict for {pin counts} $plan {
   set sta_pin [get_pins $pin]
   set separator [string last / $pin]
   # the database escapes the brackets of bus registers' names
@@ -376,13 +424,14 @@ dict for {pin count} $plan {
   set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
   lappend touched [[$iterm getNet] getName]
   lassign [$iterm getAvgXY] - x y
-  for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $cell -load_pins $sta_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+  lassign $counts slow_count fast_count
+  foreach chain_cell [concat [lrepeat $slow_count $cell] [lrepeat $fast_count $fast_cell]] {
+    insert_buffer -buffer_cell $chain_cell -load_pins $sta_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     incr added
   }
 }
-utl::info FLW 63 "$added delay buffers at [dict size $plan] pins ($at_ends in front of endpoints, $on_path on paths ahead of them), $short paths short of setup room"
+utl::info FLW 63 "$added delay buffers at [dict size $plan] pins ($at_ends in front of endpoints, $on_path on paths ahead of them, $fast_added of them SLVT), $short paths short of setup room"
 
 # placement of the new buffers alone
 foreach inst $unchanged {
