@@ -582,11 +582,9 @@ proc straighten_late_subtrees {root_net tolerance_ss tolerance_ff reach cap_per_
     set ss_now $ss_straight
     set ff_now $ff_straight
     set count 0
-    set ss_last $ss_now
-    set ff_last $ff_now
+    set ss_steps [list $ss_now]
+    set ff_steps [list $ff_now]
     while {$ss_now < $ss_before && $count < 20} {
-      set ss_last $ss_now
-      set ff_last $ff_now
       set feed [$top_pin getNet]
       $top_pin disconnect
       set name ${prefix}_$added
@@ -602,9 +600,24 @@ proc straighten_late_subtrees {root_net tolerance_ss tolerance_ff reach cap_per_
       incr added
       incr count
       lassign [subtree_arrivals $leaf_nets] ss_now ff_now
+      lappend ss_steps $ss_now
+      lappend ff_steps $ff_now
     }
-    # the last buffer stays only if it brings the SS arrival nearer
-    if {$count && $ss_now - $ss_before > $ss_before - $ss_last} {
+    # The last buffer stays only if it brings the SS arrival nearer, and no
+    # buffer stays that takes the FF arrival past the median. Run t21 gave
+    # the egress subtrees one buffer each (FF from 452 to 468 ps against a
+    # median of 460.8 ps by this timer, 22.5 ps at FF and 34.4 ps at SS by
+    # sign-off's), and their verdict_ready inputs then missed hold at FF by
+    # up to 21.1 ps with too little setup slack at SS for data delay: to
+    # those paths a ps at FF is worth about twice a ps at SS.
+    set keep $count
+    if {$keep && $ss_now - $ss_before > $ss_before - [lindex $ss_steps end-1]} {
+      incr keep -1
+    }
+    while {$keep && [lindex $ff_steps $keep] > $median_ff} {
+      incr keep -1
+    }
+    while {$count > $keep} {
       set last [$block findInst ${prefix}_[expr {$added - 1}]]
       set feed [[$last findITerm A] getNet]
       set out [[$last findITerm Y] getNet]
@@ -617,15 +630,19 @@ proc straighten_late_subtrees {root_net tolerance_ss tolerance_ff reach cap_per_
       $top_pin connect $feed
       incr added -1
       incr count -1
-      set ss_now $ss_last
-      set ff_now $ff_last
     }
+    set ss_now [lindex $ss_steps $count]
+    set ff_now [lindex $ff_steps $count]
     utl::info FLW 113 [format "%s: subtree of %d leaves, %d of %d chain buffers out, %d %s in; SS %.1f, %.1f, %.1f ps; FF %.1f, %.1f, %.1f ps (median %.1f)" \
       $key [llength $leaf_nets] $gone [llength $chain] $count $delay_cell $ss_before $ss_straight $ss_now \
       $ff_before $ff_straight $ff_now $median_ff]
     incr subtrees
   }
-  return [list $subtrees $removed $added [lsort -unique $touched]]
+  set existing {}
+  foreach name [lsort -unique $touched] {
+    if {[$block findNet $name] ne "NULL"} { lappend existing $name }
+  }
+  return [list $subtrees $removed $added $existing]
 }
 
 # Mean SS and FF arrivals over the registers of leaf nets: {ss ff}.

@@ -34,6 +34,9 @@ set setup_room 10.0
 # at FF and 28 ps at SS.
 set fast_cell BUFx4_ASAP7_75t_SL
 set fast_step_slow 28.0
+# An SLVT stage gives 1.28 RVT stages' delay at FF (11.5 ps against 9 ps,
+# under the 12.5 ps that nine in ten of them took).
+set fast_worth 1.28
 # A miss is counted in stages of its own corner: 9 ps at FF, 14 at TT and
 # 24 at SS. Run t21's first pass counted every miss at 9 ps a stage, put
 # about 16 stages in front of inputs that missed hold by 129 ps at SS in
@@ -340,7 +343,7 @@ dict for {pin slack} $hold {
     foreach candidate $path_pins {
       if {[dict exists $plan $candidate]} {
         lassign [dict get $plan $candidate] slow_count fast_count
-        incr have [expr {$slow_count + $fast_count}]
+        set have [expr {$have + $slow_count + $fast_count * $fast_worth}]
         set spent [expr {$spent + $slow_count * $step_slow + $fast_count * $fast_step_slow}]
       }
     }
@@ -357,10 +360,11 @@ dict for {pin slack} $hold {
     # slack was largest, and a later pass, whose timer saw one short path,
     # put it all on that path's mux input: either way the next path, from
     # another record, stayed 8.6 ps short by sign-off's measure.
-    set rest [expr {$path_need - $have}]
     set placed $have
     foreach kind {slow fast} {
       set kind_step [expr {$kind eq "slow" ? $step_slow : $fast_step_slow}]
+      set worth [expr {$kind eq "slow" ? 1.0 : $fast_worth}]
+      set rest [expr {int(ceil(($path_need - $have) / $worth - 1e-6))}]
       for {set index [expr {[llength $path_pins] - 1}]} {$index >= 0} {incr index -1} {
         if {[lindex $rooms $index] - $spent >= $rest * $kind_step} {
           plan_add [lindex $path_pins $index] $kind $rest
@@ -377,19 +381,23 @@ dict for {pin slack} $hold {
       }
       if {$fits < $rest && $kind eq "slow"} continue
       foreach entry [lsort -real -decreasing -index 1 $candidates] {
-        if {$placed >= $path_need} break
+        if {$rest <= 0} break
         lassign $entry candidate room
         set room [expr {$room - $spent}]
-        set count [expr {$room == inf ? $path_need - $placed : min($path_need - $placed, int(floor($room / $kind_step)))}]
+        set count [expr {$room == inf ? $rest : min($rest, int(floor($room / $kind_step)))}]
         if {$count <= 0} continue
         plan_add $candidate $kind $count
-        incr placed $count
+        set placed [expr {$placed + $count * $worth}]
+        incr rest -$count
         set spent [expr {$spent + $count * $kind_step}]
       }
-      if {$placed >= $path_need} break
+      if {$rest <= 0} {
+        set placed $path_need
+        break
+      }
     }
     if {$placed < $path_need} {
-      utl::warn FLW 62 [format "%s: hold %.1f ps wants %d buffers on a path, setup room for %d" $pin $slack $path_need $placed]
+      utl::warn FLW 62 [format "%s: hold %.1f ps wants %d stages on a path, setup room for %.1f" $pin $slack $path_need $placed]
       incr short
     }
   }
