@@ -484,3 +484,58 @@ this table give each run's cause and fix.
      - 33,569
      - 4,488
      - `Clock feeds at both corners, the reset synchroniser ahead and hold on shortest paths <closure_t21.rst>`__
+   * - t22a
+     - powassan_rl
+     - run t21's setup ECO with a new hold ECO (the whole chain at the pin nearest the endpoint where several short paths meet, BUFx4 SLVT stages where RVT ones don't fit); ``--only slack,clocks,electrical``
+     - +5.6
+     - 0
+     - -22.3 (FF, capture); shift -8.9 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `Shared hold chains, the egress inputs' timing window and the release run <closure_t22.rst>`__
+   * - t22b
+     - powassan_rl
+     - hold ECO with every chain at the pin nearest its endpoint that has room; the event ring's shift misses gone
+     - +5.6
+     - 0
+     - -22.6 (FF, capture); shift -0.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `Shared hold chains, the egress inputs' timing window and the release run <closure_t22.rst>`__
+   * - t22
+     - powassan_rl
+     - ``make signoff`` on run t22b's database: SIGNOFF OPEN (slack and the record row); the partition (p11) SIGNOFF PASS
+     - +5.6
+     - 0
+     - -22.6 (FF, capture)
+     - 0
+     - 0
+     - 33,117
+     - 4,457
+     - `Shared hold chains, the egress inputs' timing window and the release run <closure_t22.rst>`__
+   * - t23
+     - powassan_rl
+     - clock ECO whose straight feeds keep no RVT delay past the median at FF, setup ECO, hold ECO; ``make signoff``, the release run of 1.0: SIGNOFF OPEN (slack and the record row; TT and shift hold, clocks, electrical, IR, DRC and LVS pass); the partition (p11) SIGNOFF PASS
+     - +4.3
+     - 0
+     - -16.4 (FF)
+     - 0
+     - 0
+     - 33,098
+     - 4,455
+     - `Shared hold chains, the egress inputs' timing window and the release run <closure_t22.rst>`__
+   * - t24a
+     - powassan_rl
+     - trial on run t23's setup ECO: BUFx2 SLVT stages where BUFx4 ones don't fit (script not committed); ``--only slack``; not taken
+     - +1.4
+     - 0
+     - -13.6 (FF, capture); shift -1.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Shared hold chains, the egress inputs' timing window and the release run <closure_t22.rst>`__
