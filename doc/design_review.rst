@@ -29,7 +29,7 @@ requirement. The names of the runs are those of section "Verification plan" in
        inside a group take ``scan_en``.
      - shift simulation on the final netlist, shift-mode timing with
        ``shift_group0`` to ``shift_group4`` and ``signoff`` ir in shift (runs
-       p11 and t21), testbench run ``shift``
+       p11 and t23), testbench run ``shift``
    * - 2
      - Profile fields do not fit 46 bits. Maximum rate, minimum rate and burst
        at bucket precision take 16 + 16 + 20 = 52 bits before the step, shift
@@ -86,7 +86,7 @@ requirement. The names of the runs are those of section "Verification plan" in
      - One write pointer per event SRAM, each advancing by at most one per
        cycle.
      - testbench run ``attack`` and ``apb``, clock-crossing check in
-       ``signoff`` (runs p11 and t21)
+       ``signoff`` (runs p11 and t23)
    * - 8
      - The merge has nowhere to hold events. Four lanes decide in the same
        cycle and the merge writes two. Two events were lost with the ring
@@ -121,7 +121,7 @@ requirement. The names of the runs are those of section "Verification plan" in
        sources, a grid-only drop estimate before placement, and wider M8 and M9
        straps first if it misses.
      - grid-only IR estimate at the floorplan (run g1), ``signoff`` ir in func
-       and shift at both levels (runs p11 and t21)
+       and shift at both levels (runs p11 and t23)
    * - 12
      - The refresh sweep makes conforming packets that waited in a queue fail.
        With the fix of row 5 in place, the sweep still set last-update to now
@@ -166,8 +166,8 @@ boundary and the entry to and exit from test mode through it.
      - All five select registers take the trunk net of the latest gate's
        clock pin and stand beside that gate, so the rotation has no skew and
        every enable launches at or after its gate's edge.
-     - shift simulation on the final netlist (runs t13 and t21), flat timing
-       in shift at FF (runs t13 and t21), testbench run ``stagger``
+     - shift simulation on the final netlist (runs t13, t21 and t23), flat timing
+       in shift at FF (runs t13, t21 and t23), testbench run ``stagger``
    * - 14
      - Two new hold exceptions rest on tester rules that were not written
        down. The shift constraints cut hold from the functional inputs and
@@ -203,8 +203,9 @@ boundary and the entry to and exit from test mode through it.
        levels at SS and FF, which prints each branch's insertion delay and
        the slacks across each partition's boundary. From run t21 the clock
        ECO also gives the top's subtrees that stand late at FF straight
-       chains and RVT delay for the time saved at SS.
-     - flat timing in func at SS and FF (runs t13 and t21)
+       chains and RVT delay for the time saved at SS, and from run t23 only
+       while their FF arrival stays at or under the median.
+     - flat timing in func at SS and FF (runs t13, t21 and t23)
    * - 18
      - Group 4's gate placement assumed 1,000 database units per micron.
      - low

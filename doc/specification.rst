@@ -1067,7 +1067,7 @@ pins are its M6 straps.
 Top
 ~~~
 
-The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t21). The four partitions,
+The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t23). The four partitions,
 142.02 x 113.94 um each, stand in a row at the north with channels of at most
 10 um, which takes 4 x 142.02 + 3 x 8.75 = 594.3 um of the width. Their origins sit on a 0.432 um grid, a multiple of both the site
 width and the M5 track pitch, so that the partitions' M5 pins fall on the
@@ -1189,7 +1189,8 @@ The branches meet within 60 ps at SS but drift apart at FF, where the top's
 registers take the edge 40 to 60 ps after the partitions', since the top's
 deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
 then missed by 0.3 and 3.0 ps in flat timing at FF in run t13; every
-partition's boundary passes in run t21 (hold at least +2.6 ps at FF).
+partition's boundary passes in runs t21 and t23 (hold at least +2.6 and
++0.5 ps at FF).
 
 From run t15 on, the tree stage mends the builder's network before any
 repair: each leaf buffer moves to the centre of its registers, registers
@@ -1311,11 +1312,15 @@ buffers), gives back the time that saves at SS as RVT delay buffers, whose
 delay falls more from SS to FF, takes the core reset's synchroniser 60 ps
 ahead of the target, splits slow leaves and gives slow trunk nets stronger
 drivers (record "Clock feeds at both corners, the reset synchroniser ahead
-and hold on shortest paths"). The flat timing of the final netlists of both
+and hold on shortest paths"). From run t23 on, no RVT delay buffer stays
+ahead of a straightened subtree that takes its FF arrival past the median,
+so that the egress registers keep the FF time that straightening saves
+(record "Shared hold chains, the egress inputs' timing window and the
+release run"). The flat timing of the final netlists of both
 levels with sign-off's parasitics gives each branch's insertion, in ps from
 the ``clk`` pin, the registers' mean with their least and greatest:
 
-.. list-table:: Clock branches of the top and the partitions, final netlists (run t21 with p11)
+.. list-table:: Clock branches of the top and the partitions, final netlists (run t23 with p11, release 1.0)
    :header-rows: 1
 
    * - branch
@@ -1324,30 +1329,30 @@ the ``clk`` pin, the registers' mean with their least and greatest:
      - gate clock pin, FF
      - registers, FF
    * - group 0 (``u_partition0``)
-     - 570.2
-     - 816.5 (772.7 to 846.3)
-     - 346.0
-     - 500.5 (479.3 to 526.6)
+     - 575.0
+     - 821.6 (777.7 to 851.3)
+     - 350.0
+     - 504.7 (483.6 to 530.9)
    * - group 1 (``u_partition1``)
-     - 580.5
-     - 823.9 (780.0 to 853.6)
-     - 347.0
-     - 499.6 (478.4 to 525.7)
+     - 584.7
+     - 828.1 (784.2 to 857.8)
+     - 350.6
+     - 503.2 (482.0 to 529.3)
    * - group 2 (``u_partition2``)
-     - 556.7
-     - 799.9 (756.0 to 829.6)
-     - 361.8
-     - 514.3 (493.1 to 540.4)
+     - 557.3
+     - 800.5 (756.6 to 830.2)
+     - 362.3
+     - 514.7 (493.6 to 540.9)
    * - group 3 (``u_partition3``)
-     - 571.2
-     - 817.2 (773.3 to 846.9)
-     - 376.3
-     - 530.6 (509.5 to 556.8)
+     - 571.3
+     - 817.3 (773.4 to 847.0)
+     - 376.4
+     - 530.7 (509.5 to 556.8)
    * - group 4 (top)
-     - 110.4
-     - 827.8 (754.7 to 912.1)
-     - 63.3
-     - 529.9 (478.6 to 602.6)
+     - 109.5
+     - 825.0 (754.4 to 893.3)
+     - 62.5
+     - 527.8 (478.0 to 583.8)
 
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival

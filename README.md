@@ -10,53 +10,57 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level after the clock, setup and hold ECOs, run t21](runs/top_t21.png)
+![Top level of release 1.0, run t23](runs/top_t23.png)
 
-*Top level after routing and the clock, setup and hold ECOs (run t21): the
-four partitions (grey) above the spine, the event SRAMs' columns at its
-centre kept free of cells, the event ring (purple) and the lane counters
-(olive) round them, the descriptor registers in columns at the west edge
-(orange) and the egress registers at the east edge (cyan).*
+*Top level of release 1.0 after routing and the clock, setup and hold ECOs
+(run t23): the four partitions (grey) above the spine, the event SRAMs'
+columns at its centre kept free of cells, the event ring (purple) and the
+lane counters (olive) round them, the descriptor registers in columns at the
+west edge (orange) and the egress registers at the east edge (cyan).*
 
-**Status: not signed off.** Both levels are at full size and routed to GDS.
-The partition signs off (SIGNOFF PASS, run p11, again in run t21's `make
-signoff`) in function, shift and capture, with power and IR for the attack
+## Release 1.0
+
+Release 1.0 is the design and flow at commit `a0daa39`. Its `make signoff`
+is run t23 (partition run p11, top run t23). The records of that run and
+the views' run label (`flow/views.mk`) were committed after it; no stage
+that builds a database changed. **The block is not signed off.**
+The partition signs off (SIGNOFF PASS, and `signoff run --release` passes
+on it) in function, shift and capture, with power and IR for the attack
 workload and the shift phase, and its own clock slew, shift-slot IR and
-timing-view checks pass at SS and FF. The top (run t21, `runs/closure_t21.rst`)
-keeps run t20's route and replaces its ECOs: the clock ECO now makes the
-trunk to the east edge straight and gives back the time it saves at SS as
-RVT delay, so that those registers come earlier at FF for the same arrival
-at SS, splits slow leaves and gives slow trunk nets stronger drivers, and
-takes the core reset's synchroniser 60 ps ahead; the hold ECO puts its delay
-on each short path where setup leaves room, not in front of the endpoint.
-Its `make signoff` ended `SIGNOFF OPEN`, open only in slack and in the
-record row that waits for a run that passes: setup passes in every mode
-(+7.7 ps), and clocks, electrical, IR (1.53% on VDD, 1.28% on VSS against
-1.9%), port skew, DRC, LVS, routing, parasitics, crossings, equivalence and
-the function checks pass. Hold misses at FF by 21.1 ps on 67 egress FIFO
-inputs from `verdict_ready` (-5.9 ps at TT) and by 8.6 ps on 4 event ring
-registers in shift. Every miss is listed below and in `signoff/pending`
-with its figure and cause.
+timing-view checks pass at SS and FF. The top ends `SIGNOFF OPEN`, open in
+slack and in the record row that waits for a run that passes, so its
+release bars were not run. Setup passes in every mode (+4.3 ps), and so do
+hold at TT and in shift, clocks, electrical, IR (1.52% on VDD and 1.28% on
+VSS against 1.9%), port skew, DRC, LVS, routing, parasitics, crossings,
+equivalence and the function checks. Hold at FF misses by 16.4 ps on 54
+egress FIFO inputs from `verdict_ready` (-15.9 ps in capture). The project's
+own clock slew check fails at the top on 72 buffer inputs at the end of long
+single-load clock nets, and its flat timing fails on the same
+`verdict_ready` inputs and on a test-mode `rst_n` path. Every miss is listed
+under "Open items" and in `signoff/pending` with its figure and cause, and
+the record is `runs/closure_t22.rst`.
 
 ## Targets and results
 
+Measured in run t23's `make signoff` (partition p11) unless named.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps signed off; top +7.7 ps, every mode passes (t20: -12.8 ps on 28 reset paths) | p11 at 8702de8, t21 at 25c3ab6 |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF (signed off); top -21.1 ps at FF in function mode and -20.5 ps in capture (67 egress FIFO inputs from `verdict_ready`), -5.9 ps at TT, -8.6 ps at FF in shift (4 event ring registers); t20: -41.3 ps on 88 | p11, t21 |
-| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, signed off; top +4.3 ps, every mode passes | p11 at 8702de8, t23 at a0daa39 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF, signed off; top -16.4 ps at FF in function mode and -15.9 ps in capture (54 and 52 egress FIFO inputs from `verdict_ready`), TT and shift pass (t21: -21.1 ps on 67, -8.6 ps in shift) | p11, t23 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t23 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | partition 17.4% (3,030 of 17,424), top 11.3% (3,785 of 33,569), final databases | p11, t21 |
+| SLVT share | at most 25% of cells | 15.5% of the block's 102,794 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t23 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t21 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t21 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t21's `make signoff`) |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t21's `make signoff`) |
-| IR drop, top | 1.9% | function 1.53% on VDD and 1.28% on VSS at 75.5 mW (t20: 1.54% and 1.29%); shift slots 1.47% (the top's own) and 0.54% (the partitions') | t21 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF (p11); top passes sign-off (52.4 ps; t20: 103.9 ps at TT on 8 pins), and the own check fails on 77 buffer inputs at SS, worst 102.2 ps (t20: 99 pins, 168.2 ps) | p11, t21 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t21 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,569 at the top after its ECOs, 103,265 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 3,039 more from the hold ECO (t20: 2,008) | p11, t21 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF OPEN, open in slack (hold) and in the record row | p11, t21 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t23 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t23 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t23's `make signoff`) |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t23's `make signoff`) |
+| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.5 mW; shift slots 1.46% (the top's own) and 0.54% (the partitions') | t23 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top passes sign-off (47.1 ps), and the own check fails on 72 buffer inputs at SS, worst 108.3 ps (t21: 77 pins, 102.2 ps) | p11, t23 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t23 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,098 at the top after its ECOs, 102,794 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,582 more from the hold ECO (t21: 3,039) | p11, t23 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF OPEN, open in slack (hold at FF) and in the record row | p11, t23 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -121,36 +125,42 @@ Each stands in `signoff/pending` with its figure. The records are in
 `runs/`: runs t1 to t9 in `top_placement.rst`, `top_clock_tree.rst` and
 `top_backend.rst`, t10 to t14 in `closure.rst`, t15, t16 and p11 in
 `closure_t15.rst`, t17 to t19 in `closure_t17.rst`, t20 in
-`closure_t20.rst` and t21 in `closure_t21.rst`.
+`closure_t20.rst`, t21 in `closure_t21.rst`, and t22, t23 and the trial t24a
+in `closure_t22.rst`.
 
-- Top hold at FF (run t21): -21.1 ps on 67 egress FIFO inputs from
-  `verdict_ready` (-20.5 ps in capture, -5.9 ps at TT on 10). Each input
-  counts from a reference register at the mean clock arrival with 5% OCV on
-  both whole clock paths, so its shortest path needs about 66 ps at FF with
-  the capturing register at the mean; the egress registers still stand 0 to
-  15 ps after the median at FF where they meet it at SS (t20: 6 to 27 ps;
-  the clock ECO's straight RVT feed took about half of it), and the setup of
-  the same inputs at SS leaves no room on their shortest paths for the rest
-  (t20: -41.3 ps on 88).
-- Top hold in shift (run t21): -8.6 ps at FF on 4 event ring registers
-  (`hold_record` into `ram_write_data`), which the hold ECO's last pass left.
+- Top hold at FF (run t23, release 1.0): -16.4 ps on 54 egress FIFO inputs
+  from `verdict_ready` (-15.9 ps in capture on 52; TT and shift pass). Each
+  input counts from the register at the mean clock arrival with 5% OCV on
+  both whole clock paths, which alone costs about 78 ps of setup at SS and
+  49 ps of hold at FF on this tree's insertion, and the egress registers
+  stand after the mean at FF and before it at SS. The shortest path of each
+  input shares its cells with the longest, and every ps of delay put on it
+  costs about 2 ps of setup at SS (2.6 for the RVT BUFx2 stages, 2.0 for
+  BUFx4 SLVT ones), so the delay that hold asks doesn't fit in the setup
+  slack that is left. Tried: straight clock feeds (t21), chains shared at the
+  endpoint and SLVT stages (t22), no RVT delay past the median at FF on the
+  straight feeds (t23), finer SLVT stages (t24a, not taken). Not tried: a
+  second clock ECO pass on the extraction of the first, less insertion delay
+  at the top, and an egress branch that slows from FF to SS as the mean
+  does.
 - Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
-  3,039 from the hold ECO (run t21; t20: 2,008), since every short path to
-  an endpoint now takes its own share and the clock ECO left more short
-  paths (571 at FF against 423). The block holds 103,265 cells against about
-  101,000. The classes are in the record of run t20.
-- Own checks on run t21 (in `make signoff`): chains, the shift simulation on
+  2,582 from the hold ECO (run t23; t21: 3,039), 2,513 of them in front of
+  endpoints, where the paths that meet share them. The block holds 102,794
+  cells against about 101,000. The classes are in the record of run t20 and
+  `make hold-buffers`.
+- Own checks on run t23 (in `make signoff`): chains, the shift simulation on
   the final netlists (88 of 88 chains intact, and it fails on a broken chain
   and on an open group gate), the targets, the partition's clock slew,
   shift-slot IR and its timing view at the boundary pass. The top's clock
-  slew check fails on 77 pins at SS and 66 at FF, worst 102.2 ps at SS at
+  slew check fails on 72 pins at SS and 42 at FF, worst 108.3 ps at SS at
   `clkrep_17_1/A`: buffer inputs at the end of long single-load clock nets,
   which the clock ECO's slew repair does not touch; every register clock pin
-  is under 60 ps (t20: 99 pins, 168.2 ps). Flat timing: function hold -32.6
+  is under 60 ps. Flat timing: function hold -25.2 ps and capture hold -24.9
   ps at FF (the `verdict_ready` inputs, counted from the mean of both levels'
-  registers), setup -1.1 ps at SS on the `rst_n` bound through the flow
-  constraints, shift hold -8.6 ps (as sign-off); every partition's boundary
-  passes (hold at least +2.6 ps at FF).
+  registers), setup -2.9 ps at SS on the `rst_n` bound into the lane
+  counters' snapshot registers, a path that exists only with `test_mode`
+  high, which the flow constraints leave free; shift passes, and every
+  partition's boundary passes (hold at least +0.5 ps at FF).
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`. They stand as run, so that the runs' scripts
@@ -161,9 +171,9 @@ Each stands in `signoff/pending` with its figure. The records are in
   ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
   times the shift phase's drop (0.334% of 0.5%, run p11). Asked again with
   run t21 (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
-  refuses: "holds no whole cycle". The top's slots are whole cycles of its 2
-  ns test clock and `signoff` judges them (run t21: 1.47% and 0.54% of
-  1.9%).
+  refuses: "holds no whole cycle", and again with run t23. The top's slots
+  are whole cycles of its 2 ns test clock and `signoff` judges them (run
+  t23: 1.46% and 0.54% of 1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
   (run f1).
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
@@ -184,8 +194,13 @@ Each stands in `signoff/pending` with its figure. The records are in
   arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- `make signoff` ran whole on the build of run t21 (partition p11, top
-  t21), not from a clean checkout: the databases came from the committed
-  scripts stage by stage, the top from run t20's route on. The views (`make
-  views`) and the IR maps (`make ir-maps`, in `runs/`) were built from those
-  databases and sign-off runs.
+- Release 1.0's `make signoff` ran whole at commit `a0daa39` with a clean
+  working tree, on the build that earlier sessions left (partition p11, top
+  t23), not from an empty build folder: each stage reran where its inputs'
+  content had changed (the top from run t20's route on: clock ECO, setup
+  ECO, hold ECO and GDS), and the rest came from the committed scripts stage
+  by stage in earlier runs. The views (`make views`) and the IR maps (`make
+  ir-maps`, in `runs/`) were built from those databases and sign-off runs.
+- `insert_buffer` appends a counter of its own to the name that the hold
+  ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`); the
+  names stay unique, and no script reads them back.
