@@ -210,5 +210,5 @@ boundary and the entry to and exit from test mode through it.
      - Group 4's gate placement assumed 1,000 database units per micron.
      - low
      - The script takes the block's units.
-     - the FLW-0037 line of the tree stage (run t13, and run t20's tree
-       stage, quoted in the record of run t21)
+     - the FLW-0037 line of run t20's tree stage, quoted in the record of
+       run t21, whose tree stage runs t21 to t23 keep

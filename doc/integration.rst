@@ -213,7 +213,8 @@ centre is at (25, 25) um from the block's south-west corner. The pads are the
 
 The supply is sized at 1.25 times the attack workload, in which all eight
 lanes run at full rate with every packet violating. The block then draws
-75.5 mW (run t23, with each partition at its own sign-off's 15.02 mW), so
+75.5 mW (run t23, with each partition at 15.02 mW, its sign-off figure of
+run p10; run p11 draws 15.00 mW), so
 the sizing figure is 1.25 x 75.5 = 94.4 mW, or 134.9 mA at 0.70 V and
 about 7.5 mA per VDD bump. Of the 75.5 mW, 62.1 mW are the partitions and
 the event SRAMs, whose SRAM figures are fixed (see below), and 7.9 mW the

@@ -1138,7 +1138,8 @@ The five select registers stand together beside the gate whose clock arrives
 last and take their clock from that gate's trunk net. Register ``k`` drives
 gate ``k``'s enable, which the gate's latch takes while its clock is low, so
 no register may launch before its gate's clock edge. The trunk brings group
-4's gate about 300 ps ahead of the partitions' gates, because the top's tree
+4's gate about 450 ps ahead of the partitions' gates at SS and 300 ps at FF
+(run t23), because the top's tree
 below it is deeper than a partition's, and a register beside each gate would
 have put that difference into the rotation from register 4 to register 0.
 With all five on one net the rotation has no skew, and every enable launches
@@ -1185,8 +1186,8 @@ final netlists with sign-off's parasitics.
      - 93.3
      - 446.7 (377.0 to 502.1)
 
-The branches meet within 60 ps at SS but drift apart at FF, where the top's
-registers take the edge 40 to 60 ps after the partitions', since the top's
+In run t13 the branches met within 60 ps at SS but drifted apart at FF,
+where the top's registers took the edge 40 to 60 ps after the partitions', since the top's
 deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
 then missed by 0.3 and 3.0 ps in flat timing at FF in run t13; every
 partition's boundary passes in runs t21 and t23 (hold at least +2.6 and

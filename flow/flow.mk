@@ -1,4 +1,4 @@
-# Physical flow of rl_partition and powassan_rl, from RTL to detailed placement
+# Physical flow of rl_partition and powassan_rl, from RTL to GDS, sign-off and the own checks
 
 FLOW_DIR ?= flow
 BUILD_ROOT ?= build
@@ -302,7 +302,7 @@ powassan_rl-eco: powassan_rl-setup-timing
 	  env $(powassan_rl_ENV) ECO_INPUT=6_setup ECO_SIGNOFF=$(SETUP_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
-# hand-off views (flow/views.mk, included at the end)
+# hand-off views (flow/views.mk, included below)
 VIEWS_DIR := $(BUILD_ROOT)/views
 LEVELS := rl_partition powassan_rl
 

@@ -2,7 +2,8 @@
 
 # The views never start a flow stage. They take each level's final database
 # and its sign-off run as they are, so both levels must have been routed and
-# signed off first (make signoff), and a missing input stops the target.
+# judged by make signoff first, whatever its verdict, and a missing input
+# stops the target.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift capture
 VIEW_SCRIPTS := $(SCRIPTS)/view_sdc.tcl checks/liberty.tcl

@@ -1,5 +1,5 @@
-Shared hold chains, the egress inputs' timing window and the release run (runs t22 and t23)
-===========================================================================================
+Shared hold chains, the egress inputs' timing window and the release run (runs t22, t23 and t24a)
+=================================================================================================
 
 Run t21 left the top with hold misses only: -21.1 ps at FF on 67 egress
 FIFO inputs from ``verdict_ready`` and -8.6 ps in shift on 4 event ring
@@ -123,7 +123,8 @@ t21 stand below 6 ps (lane 6 ``write_pointer[2]``: 45.0 - 42.2 = 2.8 ps;
 lane 7 ``out_pass``: 32.1 - 39.4 = -7.3 ps). The BUFx4 SLVT stages went
 onto 61 such paths in run t22b and the worst stayed at -21.6 ps.
 
-What would widen the window, none of it tried:
+What would widen the window, none of it tried when run t22 ended (run t23
+then took the first):
 
 - taking the RVT delay buffer that the clock ECO put ahead of each egress
   subtree (``clkeco_straight_45`` to ``_50`` and ``_55`` to ``_57``, 22.5
@@ -163,7 +164,8 @@ setup ECO mended the 31 setup misses at SS that this left on the
 ``verdict_ready`` inputs (-22.5 ps before it, +10.9 ps after it, 87 cells
 resized or swapped). The hold ECO counts an SLVT stage as 1.28 RVT stages
 at FF (11.5 ps against 9 ps, under the 12.5 ps that nine in ten of them
-took on run t21's database) and put 2,582 buffers, 36 of them SLVT.
+took on run t21's database) and put 2,582 buffers, 36 of them SLVT and
+2,513 in front of endpoints.
 Sign-off's reading of the worst input after the ECOs:
 
 .. list-table::
@@ -241,20 +243,23 @@ Results
    * - clocks, electrical, DRC, LVS
      - pass
      - pass
-     - pass
+     - pass (sign-off's clock slew 47.1 ps, port skew 68.5 ps)
    * - IR, attack workload
      - 1.53% VDD, 1.28% VSS at 75.5 mW
      - 1.53% VDD, 1.28% VSS at 75.5 mW
      - 1.52% VDD, 1.28% VSS at 75.5 mW
-   * - IR, shift slots (top's group, partitions')
+   * - IR, shift slots (top's group, partitions'), VDD
      - 1.47%, 0.54%
      - 1.46%, 0.54%
-     - 1.46%, 0.54%
+     - 1.46% and 0.54% (VSS 1.11% and 0.50%; 26.8 and 42.1 mW)
 
 The block holds 4 x 17,424 + 33,098 = 102,794 cells against about 101,000
-(1.8% over). The tree stage's 4,852 hold buffers at the top stand as in run
-t20 (``make hold-buffers``: scan hops 1,413, SRAM inputs 661, gated branches
-983, ports 1,520, other 275).
+(1.8% over), 15.5% of them SLVT (partition 17.4%, top 11.6%, by
+``checks/targets.py``). The tree stage's 4,852 hold buffers at the top are
+run t20's; ``make hold-buffers`` classes them on run t23's final database
+as scan hops 1,413, SRAM inputs 661, gated branches 983, ports 1,520 and
+other 275 (run t21's database: 980 and 279 in the last two, since a buffer
+that delays several loads is shared among their classes).
 
 The own checks of run t23's ``make signoff``:
 

@@ -262,7 +262,7 @@ this table give each run's cause and fix.
      - not run
      - 17,204
      - 2,521
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - p9
      - rl_partition
      - sign-off, failed on the clk driver
@@ -273,7 +273,7 @@ this table give each run's cause and fix.
      - 0
      - 17,528
      - 2,545
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - p10
      - rl_partition
      - sign-off, SIGNOFF PASS
@@ -284,7 +284,7 @@ this table give each run's cause and fix.
      - 0
      - 17,424
      - 2,537
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - t10
      - powassan_rl
      - clock tree
@@ -295,7 +295,7 @@ this table give each run's cause and fix.
      - not run
      - 27,183
      - 3,719
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - t11
      - powassan_rl
      - global route, stopped (833 gcells over)
@@ -306,7 +306,7 @@ this table give each run's cause and fix.
      - not run
      - 25,399
      - 3,645
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - t12
      - powassan_rl
      - global route
@@ -317,7 +317,7 @@ this table give each run's cause and fix.
      - not run
      - 27,051
      - 3,789
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - t13
      - powassan_rl
      - final, flow report
@@ -328,7 +328,7 @@ this table give each run's cause and fix.
      - 0
      - 27,437
      - 3,819
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - t14
      - powassan_rl
      - global route, stopped
@@ -339,7 +339,7 @@ this table give each run's cause and fix.
      - not run
      - 27,125
      - 3,794
-     - `Closure <closure.rst>`__
+     - `Closure of both levels <closure.rst>`__
    * - t15
      - powassan_rl
      - global route, stopped (setup repair on nets detoured around the
@@ -351,7 +351,7 @@ this table give each run's cause and fix.
      - not run
      - 28,493
      - n/a
-     - `Top clock network <closure_t15.rst>`__
+     - `Top clock network, test-mode hold and shift slots <closure_t15.rst>`__
    * - t16
      - powassan_rl
      - global route, stopped (389 gcells over at the west edge after hold repair)
@@ -362,7 +362,7 @@ this table give each run's cause and fix.
      - not run
      - 31,991
      - n/a
-     - `Top clock network <closure_t15.rst>`__
+     - `Top clock network, test-mode hold and shift slots <closure_t15.rst>`__
    * - p11
      - rl_partition
      - sign-off, SIGNOFF PASS
@@ -373,7 +373,7 @@ this table give each run's cause and fix.
      - 0
      - 17,424
      - 2,537
-     - `Top clock network <closure_t15.rst>`__
+     - `Top clock network, test-mode hold and shift slots <closure_t15.rst>`__
    * - t17
      - powassan_rl
      - sign-off of the hold ECO, SIGNOFF FAIL (slack, clocks, electrical, IR by 0.02 points; crossings in capture mended after)

@@ -29,14 +29,14 @@ on it) in function, shift and capture, with power and IR for the attack
 workload and the shift phase, and its own clock slew, shift-slot IR and
 timing-view checks pass at SS and FF. The top ends `SIGNOFF OPEN`, open in
 slack and in the record row that waits for a run that passes, so its
-release bars were not run. Setup passes in every mode (+4.3 ps), and so do
+release bars were not run. In run t23 setup passes in every mode (+4.3 ps), and so do
 hold at TT and in shift, clocks, electrical, IR (1.52% on VDD and 1.28% on
 VSS against 1.9%), port skew, DRC, LVS, routing, parasitics, crossings,
 equivalence and the function checks. Hold at FF misses by 16.4 ps on 54
-egress FIFO inputs from `verdict_ready` (-15.9 ps in capture). The project's
-own clock slew check fails at the top on 72 buffer inputs at the end of long
-single-load clock nets, and its flat timing fails on the same
-`verdict_ready` inputs and on a test-mode `rst_n` path. Every miss is listed
+egress FIFO inputs from `verdict_ready` (-15.9 ps in capture, run t23). The
+project's own clock slew check fails at the top on 72 buffer inputs at the
+end of long single-load clock nets, and its flat timing fails on the same
+`verdict_ready` inputs and on a test-mode `rst_n` path (both in run t23). Every miss is listed
 under "Open items" and in `signoff/pending` with its figure and cause, and
 the record is `runs/closure_t22.rst`.
 
@@ -111,7 +111,7 @@ reruns only when the content of its inputs changes.
 | `tb/` | self-checking testbench, its reference model and the SRAM models |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) and the flow SDCs |
-| `flow/` | synthesis, scan, floorplan, grid and placement stages (`flow/flow.mk`) |
+| `flow/` | synthesis, scan, floorplan, grid, placement, clock tree, routing, ECO and GDS stages (`flow/flow.mk`), the sign-off and own-check targets and the hand-off views (`flow/views.mk`) |
 | `checks/` | the project's own checks: shift simulation, chains, targets, clock slew, flat timing, the partition's timing view at its boundary |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
@@ -132,21 +132,23 @@ in `closure_t22.rst`.
   from `verdict_ready` (-15.9 ps in capture on 52; TT and shift pass). Each
   input counts from the register at the mean clock arrival with 5% OCV on
   both whole clock paths, which alone costs about 78 ps of setup at SS and
-  49 ps of hold at FF on this tree's insertion, and the egress registers
+  50 ps of hold at FF on run t23's insertion (776.7 and 497.7 ps at the
+  mean), and the egress registers
   stand after the mean at FF and before it at SS. The shortest path of each
   input shares its cells with the longest, and every ps of delay put on it
   costs about 2 ps of setup at SS (2.6 for the RVT BUFx2 stages, 2.0 for
-  BUFx4 SLVT ones), so the delay that hold asks doesn't fit in the setup
+  BUFx4 SLVT ones, measured on run t21's 3,039 ECO buffers), so the delay that hold asks doesn't fit in the setup
   slack that is left. Tried: straight clock feeds (t21), chains shared at the
   endpoint and SLVT stages (t22), no RVT delay past the median at FF on the
-  straight feeds (t23), finer SLVT stages (t24a, not taken). Not tried: a
+  straight feeds, which took the egress subtrees' RVT delay buffers out
+  (t23), finer SLVT stages (t24a, not taken). Not tried: a
   second clock ECO pass on the extraction of the first, less insertion delay
   at the top, and an egress branch that slows from FF to SS as the mean
   does.
 - Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
   2,582 from the hold ECO (run t23; t21: 3,039), 2,513 of them in front of
   endpoints, where the paths that meet share them. The block holds 102,794
-  cells against about 101,000. The classes are in the record of run t20 and
+  cells against about 101,000 (run t23). The classes are in the record of run t20 and
   `make hold-buffers`.
 - Own checks on run t23 (in `make signoff`): chains, the shift simulation on
   the final netlists (88 of 88 chains intact, and it fails on a broken chain
@@ -183,8 +185,8 @@ in `closure_t22.rst`.
   list. The event SRAM's write clock inverted cannot be seen at any port in
   zero-delay RTL; the argument is in `runs/function_checks.rst`.
 - The SRAM clock taps (`flow/scripts/macro_clock.tcl`) had aimed at the mean
-  clock arrival of a few of their registers (98 of the partition's 2,478, 26
-  of the top's 4,355), since names were matched between the database and the
+  clock arrival of a few of their registers (98 of the partition's 2,478 in
+  run p10, 26 of the top's 4,355 in run t16), since names were matched between the database and the
   timer. Mended in p11 and used by t17 at both levels.
 - The event SRAMs' read-clock taps on the APB side's tree
   (`flow/scripts/macro_clock.tcl`) aim at the APB registers' mean "arrival",
@@ -195,7 +197,7 @@ in `closure_t22.rst`.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
 - Release 1.0's `make signoff` ran whole at commit `a0daa39` with a clean
-  working tree, on the build that earlier sessions left (partition p11, top
+  working tree, on the build that earlier runs left (partition p11, top
   t23), not from an empty build folder: each stage reran where its inputs'
   content had changed (the top from run t20's route on: clock ECO, setup
   ECO, hold ECO and GDS), and the rest came from the committed scripts stage
