@@ -21,24 +21,25 @@ west edge (orange) and the egress registers at the east edge (cyan).*
 ## Release 1.0
 
 Release 1.0 is the design and flow at commit `a0daa39`. Its `make signoff`
-is run t23 (partition run p11, top run t23). The records of that run and
-the views' run label (`flow/views.mk`) were committed after it; no stage
-that builds a database changed. **The block is not signed off.**
+is run t23 (partition run p11, top run t23). The records of that run, the
+views' run label and comments in the make files were committed after it;
+no stage that builds a database changed. **The block is not signed off.**
+
 The partition signs off (SIGNOFF PASS, and `signoff run --release` passes
 on it) in function, shift and capture, with power and IR for the attack
 workload and the shift phase, and its own clock slew, shift-slot IR and
 timing-view checks pass at SS and FF. The top ends `SIGNOFF OPEN`, open in
 slack and in the record row that waits for a run that passes, so its
-release bars were not run. In run t23 setup passes in every mode (+4.3 ps), and so do
-hold at TT and in shift, clocks, electrical, IR (1.52% on VDD and 1.28% on
-VSS against 1.9%), port skew, DRC, LVS, routing, parasitics, crossings,
-equivalence and the function checks. Hold at FF misses by 16.4 ps on 54
-egress FIFO inputs from `verdict_ready` (-15.9 ps in capture, run t23). The
-project's own clock slew check fails at the top on 72 buffer inputs at the
-end of long single-load clock nets, and its flat timing fails on the same
-`verdict_ready` inputs and on a test-mode `rst_n` path (both in run t23). Every miss is listed
-under "Open items" and in `signoff/pending` with its figure and cause, and
-the record is `runs/closure_t22.rst`.
+release bars were not run. In run t23 setup passes in every mode (+4.3
+ps), and so do hold at TT and in shift, clocks, electrical, IR (1.52% on
+VDD and 1.28% on VSS against 1.9%), port skew, DRC, LVS, routing,
+parasitics, crossings, equivalence and the function checks. Hold at FF
+misses by 16.4 ps on 54 egress FIFO inputs from `verdict_ready` (-15.9 ps
+in capture). The project's own clock slew check fails at the top on 72
+buffer inputs at the end of long single-load clock nets, and its flat
+timing fails on the same `verdict_ready` inputs and on a test-mode `rst_n`
+path. Every miss is listed under "Open items" and in `signoff/pending` with
+its figure and cause, and the record is `runs/closure_t22.rst`.
 
 ## Targets and results
 
