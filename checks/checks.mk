@@ -2,7 +2,7 @@
 
 # CHECK_DB names the stage whose database the checks read; "final" means each
 # level's final database (flow/flow.mk: the partition's 6_final, the top's
-# 6_eco).
+# 6_eco2).
 CHECK_DB ?= 3_3_scan
 check_db = $(BUILD_ROOT)/$(1)/$(if $(filter final,$(CHECK_DB)),$($(1)_FINAL),$(CHECK_DB)).odb
 CHECKS_BUILD := $(BUILD_ROOT)/checks

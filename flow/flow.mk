@@ -198,11 +198,11 @@ rl_partition_GRT_INPUTS :=
 powassan_rl_GRT_SCRIPT := $(SCRIPTS)/global_route_top.tcl
 powassan_rl_GRT_INPUTS := $(SCRIPTS)/global_route_top.tcl
 # Each level's final database: the partition's is the filled and extracted
-# route, the top's that of the hold ECO on it (flow/scripts/eco_hold.tcl).
+# route, the top's that of the second hold ECO pass (flow/scripts/eco_hold.tcl).
 rl_partition_FINAL := 6_final
 rl_partition_LAST := final
-powassan_rl_FINAL := 6_eco
-powassan_rl_LAST := eco
+powassan_rl_FINAL := 6_eco2
+powassan_rl_LAST := eco2
 
 # $(1) is the level, $(2) partition or top
 define backend_rules
@@ -251,16 +251,23 @@ powassan_rl-gds: rl_partition-gds
 # Sign-off's timing of that one then gives every endpoint's slack in every
 # mode and corner, and the hold ECO puts delay buffers on the shortest paths
 # of those still short of hold, where the setup slack on its parasitics
-# leaves room, and routes them (flow/scripts/eco_hold.tcl, 6_eco).
+# leaves room, and routes them (flow/scripts/eco_hold.tcl, 6_eco). The
+# routing of its buffers moves some untouched paths by up to 14 ps (run
+# t25: u_read_pointer_sync.stage[11] into read_gray_seen[11], +13.2 to -1.4
+# ps at FF through an RVT clock buffer's slower input edge), so sign-off's
+# timing of 6_eco gives a second pass of the same ECO the endpoints still
+# under ECO_LAST_HOLD_TARGET ps (6_eco2, the top's final database).
 ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
 CLOCK_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.clock
 SETUP_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.setup
+HOLD_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.hold
 ECO_HOLD_TARGET ?= 8
+ECO_LAST_HOLD_TARGET ?= 3
 CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
-SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
+SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/corners.tcl
 ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
 .PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-setup-eco \
-  powassan_rl-setup-timing powassan_rl-eco
+  powassan_rl-setup-timing powassan_rl-eco powassan_rl-hold-timing powassan_rl-eco2
 powassan_rl-route-timing: powassan_rl-final sram-views
 	@$(STAGE) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR).log \
 	  $(powassan_rl_DIR)/6_final.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
@@ -302,6 +309,21 @@ powassan_rl-eco: powassan_rl-setup-timing
 	  env $(powassan_rl_ENV) ECO_INPUT=6_setup ECO_SIGNOFF=$(SETUP_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
+powassan_rl-hold-timing: powassan_rl-eco
+	@$(STAGE) $(HOLD_TIMING_DIR).json $(HOLD_TIMING_DIR).log \
+	  $(powassan_rl_DIR)/6_eco.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
+	  $(powassan_rl_BLOCK_VIEWS) -- \
+	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_eco -j $(SIGNOFF_CORES) --only slack --out $(HOLD_TIMING_DIR); \
+	    cp $(HOLD_TIMING_DIR)/report.json $(HOLD_TIMING_DIR).json'
+
+powassan_rl-eco2: powassan_rl-hold-timing
+	@$(STAGE) $(powassan_rl_DIR)/6_eco2.odb $(powassan_rl_DIR)/logs/6_eco2.log \
+	  $(powassan_rl_DIR)/6_eco.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(HOLD_TIMING_DIR).json $$(ls $(HOLD_TIMING_DIR)/timing/*/*/sta.tsv) \
+	  $(HOLD_TIMING_DIR)/parasitics/SS.spef $(HOLD_TIMING_DIR)/parasitics/FF.spef -- \
+	  env $(powassan_rl_ENV) ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 ECO_SIGNOFF=$(HOLD_TIMING_DIR) \
+	  ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
+
 # hand-off views (flow/views.mk, included below)
 VIEWS_DIR := $(BUILD_ROOT)/views
 LEVELS := rl_partition powassan_rl
@@ -318,11 +340,13 @@ FLAT_PARASITICS_DIR := $(BUILD_ROOT)/checks/parasitics
 # Each level runs whole, in its default folder where the top finds the
 # partition's report, and then its shift-window configurations for power and
 # IR (the top has one for its own group's slot and one for the partitions').
+# With SIGNOFF_RECORD=1 the levels' runs write their figures to
+# runs/signoff.csv (signoff run --record).
 .PHONY: signoff
 signoff: $(addsuffix -gds,$(LEVELS)) sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	  for shift in signoff/$${level}_shift*.toml; do \
 	    signoff run $$shift -j $(SIGNOFF_CORES) --only power,ir || status=1; \
 	  done; \

@@ -2,12 +2,12 @@
 design = "designs/powassan_rl.json"
 patience = 3
 
-# The top's final database is the hold ECO's (flow/scripts/eco_hold.tcl).
-# The run that the clock ECO reads judges the routed database with
-# -D final=6_final, the run that the hold ECO reads the clock ECO's with
-# -D final=6_clk.
+# The top's final database is the second hold ECO pass's
+# (flow/scripts/eco_hold.tcl, 6_eco2). The runs that the ECOs read judge
+# the routed database (-D final=6_final), the clock ECO's (6_clk), the setup
+# ECO's (6_setup) and the first hold ECO's (6_eco).
 [vars]
-final = "6_eco"
+final = "6_eco2"
 
 [files]
 synth = "build/powassan_rl/1_synth.v"

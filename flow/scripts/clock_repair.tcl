@@ -661,3 +661,393 @@ proc subtree_arrivals {leaf_nets} {
   if {!$count} { return {0 0} }
   return [list [expr {$sum_s / $count}] [expr {$sum_f / $count}]]
 }
+
+# Feeds for capture registers early at FF
+# The input budgets count from the register at the mean clock arrival, with
+# 5% OCV on that register's whole clock path and on the capture register's,
+# so an input's hold window at FF shrinks where its capture registers stand
+# late at FF. The egress registers' clock climbs the spine's centre and runs
+# 290 um east on SLVT stages and wire, which slow 1.45 times from FF to SS
+# against about 1.6 for the mean (runs/closure_t22.rst), and the
+# verdict_ready inputs missed hold at FF by up to 16.4 ps in run t23 with too
+# little setup at SS for data delay. Each highest buffer below tap_net whose
+# registers all match one of patterns, and whose input is not on tap_net,
+# leaves its net; the tops within reach/2 of each other share one chain of
+# buffers from tap_net, spread evenly on the straight line from the tap's
+# driver to their centre. Stages go in one at a time, each slow_cell (RVT,
+# whose delay falls about 2.6 times from SS to FF) or fast_cell (SLVT, about
+# 1.5 times) by what the rest of the way asks: until the group's registers
+# are back at their SS arrival (mean) and advance_ff ps earlier at FF than
+# before. New and changed nets take a lumped wire load of cap_per_um (fF)
+# over their half perimeter until they are extracted. Returns
+# {groups buffers_added touched_nets}.
+proc advance_fast_corner {tap_net patterns advance_ff reach cap_per_um slow_cell fast_cell prefix} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set masters [dict create slow [[ord::get_db] findMaster $slow_cell] fast [[ord::get_db] findMaster $fast_cell]]
+  # registers below every clock cell: {matching other}
+  set counts {}
+  set leaf_nets {}
+  proc ::advance_below {inst patterns} {
+    upvar counts counts leaf_nets leaf_nets
+    set key [$inst getName]
+    if {[dict exists $counts $key]} { return [dict get $counts $key] }
+    set matching 0
+    set other 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[$net getSigType] ne "CLOCK"} continue
+      set registers 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [dummy_clock_load $load]} continue
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {[$master isBlock]} {
+          incr other 1000
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          set name [string map {\\ {}} [$load_inst getName]]
+          set hit 0
+          foreach pattern $patterns {
+            if {[string match $pattern $name]} { set hit 1 }
+          }
+          if {$hit} { incr matching; incr registers } else { incr other }
+        } else {
+          lassign [::advance_below $load_inst $patterns] m o
+          incr matching $m
+          incr other $o
+        }
+      }
+      if {$registers} { dict set leaf_nets $key [$net getName] }
+    }
+    dict set counts $key [list $matching $other]
+    return [list $matching $other]
+  }
+  set tap_driver ""
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} { set tap_driver $iterm }
+  }
+  if {$tap_driver eq ""} {
+    utl::error FLW 118 "tap net [$tap_net getName] has no driver"
+  }
+  ::advance_below [$tap_driver getInst] $patterns
+  # the highest all-matching buffers
+  set parent {}
+  dict for {key -} $counts {
+    set inst [$block findInst $key]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [dict exists $counts [[$load getInst] getName]]} {
+          dict set parent [[$load getInst] getName] $key
+        }
+      }
+    }
+  }
+  set tops {}
+  dict for {key count} $counts {
+    lassign $count matching other
+    if {!$matching || $other} continue
+    set inst [$block findInst $key]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $parent $key]} {
+      set up [dict get $parent $key]
+      lassign [dict get $counts $up] up_matching up_other
+      if {!$up_other && [string match BUF* [[[$block findInst $up] getMaster] getName]]} continue
+    }
+    if {[[$inst findITerm A] getNet] eq $tap_net} continue
+    lappend tops $inst
+  }
+  # groups of tops within reach/2
+  set groups {}
+  foreach inst [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $tops] {
+    lassign [[$inst findITerm A] getAvgXY] - x y
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [[[lindex $groups $g 0] findITerm A] getAvgXY] - gx gy
+      if {(abs($gx - $x) + abs($gy - $y)) / double($micron) <= $reach / 2.0} {
+        lset groups $g [concat [lindex $groups $g] [list $inst]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $inst] }
+  }
+  lassign [$tap_driver getAvgXY] - tap_x tap_y
+  set added 0
+  set touched [list [$tap_net getName]]
+  foreach group $groups {
+    # the group's leaf nets and arrivals before
+    set nets {}
+    set stack $group
+    while {[llength $stack]} {
+      set inst [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $leaf_nets [$inst getName]]} {
+        lappend nets [$block findNet [dict get $leaf_nets [$inst getName]]]
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [dict exists $counts [[$load getInst] getName]]} {
+            lappend stack [$load getInst]
+          }
+        }
+      }
+    }
+    lassign [subtree_arrivals $nets] ss_before ff_before
+    set ff_target [expr {$ff_before - $advance_ff}]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach inst $group {
+      set pin [$inst findITerm A]
+      lassign [$pin getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend touched [[$pin getNet] getName]
+      $pin disconnect
+      lappend pins $pin
+    }
+    set end_x [expr {$sum_x / [llength $group]}]
+    set end_y [expr {$sum_y / [llength $group]}]
+    # The chain grows one stage at a time at the tap, so that its first
+    # stage, an SLVT one, stays the one that drives the tops.
+    set stages {}
+    set kinds {}
+    set ss_now 0.0
+    set ff_now 0.0
+    set ss_steps {}
+    while {[llength $stages] < 40} {
+      if {![llength $stages]} {
+        set kind fast
+      } else {
+        set rest_ss [expr {$ss_before - $ss_now}]
+        set rest_ff [expr {$ff_target - $ff_now}]
+        set kind [expr {$rest_ff <= 0 || $rest_ss > 2.0 * $rest_ff ? "slow" : "fast"}]
+      }
+      set name ${prefix}_$added
+      set new [odb::dbInst_create $block [dict get $masters $kind] $name]
+      $new setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_$name]
+      $net setSigType CLOCK
+      [$new findITerm Y] connect $net
+      if {[llength $stages]} {
+        set first_pin [[lindex $stages 0] findITerm A]
+        $first_pin disconnect
+        $first_pin connect $net
+      } else {
+        foreach pin $pins { $pin connect $net }
+      }
+      [$new findITerm A] connect $tap_net
+      set stages [linsert $stages 0 $new]
+      set kinds [linsert $kinds 0 $kind]
+      incr added
+      advance_spread $stages $tap_x $tap_y $end_x $end_y $cap_per_um
+      lassign [subtree_arrivals $nets] ss_now ff_now
+      lappend ss_steps $ss_now
+      if {$ss_now >= $ss_before} break
+    }
+    # The last stage stays only if it brings the SS arrival nearer.
+    if {[llength $stages] > 1 && $ss_now - $ss_before > $ss_before - [lindex $ss_steps end-1]} {
+      set last [lindex $stages 0]
+      set out [[$last findITerm Y] getNet]
+      set next_pin [[lindex $stages 1] findITerm A]
+      foreach iterm [$last getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+      }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $out
+      $next_pin connect $tap_net
+      set stages [lrange $stages 1 end]
+      set kinds [lrange $kinds 1 end]
+      incr added -1
+      advance_spread $stages $tap_x $tap_y $end_x $end_y $cap_per_um
+      lassign [subtree_arrivals $nets] ss_now ff_now
+    }
+    foreach stage $stages {
+      lappend touched [[[$stage findITerm Y] getNet] getName]
+    }
+    utl::info FLW 119 [format "%s: %d tops, %d leaf nets, %d stages (%d %s, %d %s) from %s over %.1f um; SS %.1f to %.1f ps, FF %.1f to %.1f ps (target %.1f)" \
+      [[lindex $group 0] getName] [llength $group] [llength $nets] [llength $stages] \
+      [llength [lsearch -all $kinds slow]] $slow_cell [llength [lsearch -all $kinds fast]] $fast_cell \
+      [$tap_net getName] [expr {(abs($end_x - $tap_x) + abs($end_y - $tap_y)) / double($micron)}] \
+      $ss_before $ss_now $ff_before $ff_now $ff_target]
+  }
+  rename ::advance_below {}
+  set existing {}
+  foreach name [lsort -unique $touched] {
+    if {[$block findNet $name] ne "NULL"} { lappend existing $name }
+  }
+  return [list [llength $groups] $added $existing]
+}
+
+# Places a chain's stages (from its tap) evenly on the straight line from the
+# tap's driver to the end, the last stage at the end, and gives their nets a
+# lumped wire load of cap_per_um (fF) over their half perimeter.
+proc advance_spread {stages tap_x tap_y end_x end_y cap_per_um} {
+  set n [llength $stages]
+  for {set k 0} {$k < $n} {incr k} {
+    [lindex $stages $k] setLocation [expr {int($tap_x + ($end_x - $tap_x) * ($k + 1.0) / $n)}] \
+      [expr {int($tap_y + ($end_y - $tap_y) * ($k + 1.0) / $n)}]
+  }
+  foreach stage $stages {
+    estimate_net_load [[$stage findITerm Y] getNet] $cap_per_um
+  }
+}
+
+# Threshold of the capture registers' own chains on extracted parasitics
+# The clock ECO builds the chains of advance_fast_corner on its own estimate
+# of their new nets; on sign-off's extraction of run t25's first clock ECO
+# the two egress chains came 47 to 61 ps earlier at FF than before, where the
+# ECO had aimed at 35, and the long one (lanes 0 and 1, 181 um) also 30 ps
+# earlier at SS, which left their verdict_ready inputs 58 to 61 ps short of
+# setup. Threshold swaps keep every pin and wire, so the extraction still
+# holds after them: each chain's SLVT stages, from the tap, take the RVT cell
+# one at a time, while the worst setup at SS of the paths into its
+# registers (sign-off's endpoint tables in signoff_run) is under
+# setup_target (ps), as long as the worst hold at FF of those paths stays at
+# hold_floor (ps) or more, and the worst setup of the paths that its
+# registers launch stays at setup_target or more. Hold counts only at the
+# endpoints with less than free_setup (ps) of setup at SS: the others (scan
+# hops above all) take the hold ECO's delay. The swaps' effect on the
+# registers' clock is read from the timer: the mean late arrival at SS and
+# the mean early arrival at FF of the chain's registers, with the OCV
+# derates of the sign-off constraints (5%) on their other sides. Returns the
+# names of the swapped cells.
+proc tune_fast_chains {tap_net prefix signoff_run setup_target hold_floor free_setup} {
+  set block [ord::get_db_block]
+  # sign-off's endpoint rows: {slack endpoint startpoint}
+  set setup_rows {}
+  set hold_rows {}
+  foreach table [glob -nocomplain $signoff_run/timing/*/*/sta.tsv] {
+    set corner [file tail [file dirname $table]]
+    if {$corner ni {SS FF}} continue
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] ne "slack"} continue
+      set check [lindex $fields 2]
+      set row [list [expr {[lindex $fields 4] * 1000.0}] [lindex $fields 5] [lindex $fields 6]]
+      if {$corner eq "SS" && $check in {setup {output setup}}} { lappend setup_rows $row }
+      if {$corner eq "FF" && $check in {hold {output hold}}} { lappend hold_rows $row }
+    }
+    close $file
+  }
+  if {![llength $setup_rows] || ![llength $hold_rows]} {
+    utl::error FLW 121 "no setup or hold rows in $signoff_run/timing"
+  }
+  set swapped {}
+  foreach head_term [$tap_net getITerms] {
+    if {![$head_term isInputSignal] || ![string match ${prefix}_* [[$head_term getInst] getName]]} continue
+    # the chain from the tap
+    set chain [list [$head_term getInst]]
+    while 1 {
+      set loads {}
+      foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || ![string match ${prefix}_* [[[lindex $loads 0] getInst] getName]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    # its registers
+    set registers {}
+    set pins {}
+    set stack [list [[[lindex $chain end] findITerm Y] getNet]]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          dict set registers [string map {\\ {}} [$inst getName]] 1
+          lappend pins [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend stack [$output getNet] }
+          }
+        }
+      }
+    }
+    # worst slacks round the registers
+    set setup_in inf
+    set setup_out inf
+    set hold_in inf
+    set endpoint_setup {}
+    foreach row $setup_rows {
+      lassign $row slack endpoint startpoint
+      if {![dict exists $endpoint_setup $endpoint] || [dict get $endpoint_setup $endpoint] > $slack} {
+        dict set endpoint_setup $endpoint $slack
+      }
+      set end_in [dict exists $registers [file dirname $endpoint]]
+      set start_in [dict exists $registers [file dirname $startpoint]]
+      if {$end_in && !$start_in} { set setup_in [expr {min($setup_in, $slack)}] }
+      if {$start_in && !$end_in} { set setup_out [expr {min($setup_out, $slack)}] }
+    }
+    # Only the inputs with little setup room count for hold: the rest (scan
+    # hops, slow paths) take the hold ECO's delay.
+    foreach row $hold_rows {
+      lassign $row slack endpoint startpoint
+      if {[dict exists $registers [file dirname $endpoint]] && ![dict exists $registers [file dirname $startpoint]] &&
+          [dict exists $endpoint_setup $endpoint] && [dict get $endpoint_setup $endpoint] < $free_setup} {
+        set hold_in [expr {min($hold_in, $slack)}]
+      }
+    }
+    set before [list $setup_in $setup_out $hold_in]
+    lassign [fast_chain_arrivals $pins] ss ff
+    set count 0
+    foreach stage $chain {
+      if {$setup_in >= $setup_target} break
+      set master [[$stage getMaster] getName]
+      if {![string match *_SL $master]} continue
+      set slower [[ord::get_db] findMaster [regsub {_SL$} $master _R]]
+      if {$slower eq "NULL"} continue
+      $stage swapMaster $slower
+      lassign [fast_chain_arrivals $pins] ss_now ff_now
+      set delta_ss [expr {$ss_now - $ss}]
+      set delta_ff [expr {$ff_now - $ff}]
+      # late SS arrivals carry 1.05, early FF ones 0.95
+      set new_in [expr {$setup_in + $delta_ss * 0.95 / 1.05}]
+      set new_out [expr {$setup_out - $delta_ss}]
+      set new_hold [expr {$hold_in - $delta_ff * 1.05 / 0.95}]
+      if {$new_hold < $hold_floor || $new_out < $setup_target} {
+        $stage swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      set setup_in $new_in
+      set setup_out $new_out
+      set hold_in $new_hold
+      set ss $ss_now
+      set ff $ff_now
+      lappend swapped [$stage getName]
+      incr count
+    }
+    utl::info FLW 122 [format "%s: chain of %d stages to %d registers, %d stages to RVT; setup in %.1f to %.1f ps, setup out %.1f to %.1f ps, hold in %.1f to %.1f ps (estimate)" \
+      [[lindex $chain 0] getName] [llength $chain] [dict size $registers] $count \
+      [lindex $before 0] $setup_in [lindex $before 1] $setup_out [lindex $before 2] $hold_in]
+  }
+  return $swapped
+}
+
+# Mean late arrival (SS) and mean early arrival (FF) of clock pins: {ss ff}.
+proc fast_chain_arrivals {pins} {
+  set sum_s 0.0
+  set sum_f 0.0
+  set count 0
+  foreach pin $pins {
+    if {![llength $pin]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} continue
+    set sum_s [expr {$sum_s + $late}]
+    set sum_f [expr {$sum_f + $early}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 123 "no clock arrival at the chain's registers"
+  }
+  return [list [expr {$sum_s / $count}] [expr {$sum_f / $count}]]
+}

@@ -90,6 +90,24 @@ lassign [refine_fast_corner $root_net $target $clock_balance_tolerance 8 {clkeco
 utl::info FLW 109 "$refined leaves late at FF: $swapped cells to RVT, $removed delay buffers out"
 lappend touched {*}$refine_nets
 
+# the egress registers early at FF
+# The verdict_ready inputs' hold at FF and setup at SS share one window,
+# which shrinks by every ps that their capture registers stand late at FF,
+# and data delay pays 2.0 to 2.6 ps at SS for each ps at FF (runs t21 to
+# t23). The egress subtrees leave their path up the spine's centre and take
+# a chain of their own from group 4's gate that keeps their SS arrival and
+# comes fast_capture_advance ps earlier at FF (advance_fast_corner). Nothing
+# else that they launch into stands near the hold limit at FF: the verdict
+# outputs held 56.9 ps and every path to another register 108.9 ps in run
+# t23, and the hold ECO answers for the scan hops.
+set fast_capture_registers {u_egress.*}
+set fast_capture_advance 35
+set gate4_net [[[$block findInst u_test_clocks.u_group_gate4.u_cell] findITerm GCLK] getNet]
+lassign [advance_fast_corner $gate4_net $fast_capture_registers $fast_capture_advance $clock_repeater_reach \
+  $wire_cap BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL clkeco_fast] fast_groups fast_added fast_nets
+utl::info FLW 120 "$fast_groups groups of egress subtrees on chains of their own: $fast_added buffers"
+lappend touched {*}$fast_nets
+
 # the core reset's synchroniser ahead of the target
 # Its last stage drives the synchronous reset of about 2,000 registers over
 # the whole top through a buffer tree that took 921 ps at SS to the send_*

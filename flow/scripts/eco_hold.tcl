@@ -7,13 +7,16 @@
 # for them (the flow's timer on sign-off's parasitics finds the path and
 # the slacks). Only the new buffers are placed; the nets whose pins changed
 # lose their wires and are routed again with the rest left as they are.
-# Writes 6_eco.odb, .def, .v and .spef beside the input database.
+# Writes ECO_OUTPUT (6_eco unless named) as .odb, .def, .v and .spef beside
+# the input database.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
-# ECO_INPUT names the routed database it starts from (the clock ECO's
-# 6_clk, or 6_final).
+# ECO_INPUT names the routed database it starts from (the setup ECO's
+# 6_setup, or the first hold ECO's 6_eco).
 set final $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
-set eco $::env(BUILD_DIR)/6_eco
+# ECO_OUTPUT names the database it writes (6_eco, or 6_eco2 for the pass
+# on the first one's result).
+set eco $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
 set signoff_run $::env(ECO_SIGNOFF)
 set target $::env(ECO_HOLD_TARGET)
 # The chains are of BUFx2 (R), about 9 ps a stage at FF beside the pin, and

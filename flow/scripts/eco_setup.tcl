@@ -13,6 +13,8 @@
 # .def and .v beside the input database.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
+source $::env(FLOW_DIR)/scripts/clock_network.tcl
+source $::env(FLOW_DIR)/scripts/clock_repair.tcl
 set input $::env(BUILD_DIR)/6_clk
 set output $::env(BUILD_DIR)/6_setup
 set signoff_run $::env(ECO_SIGNOFF)
@@ -39,6 +41,20 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 set_dont_use $dont_use_cells
+
+# the egress chains at SS
+# The clock ECO's own chains for the egress subtrees (clkeco_fast_*) take
+# RVT stages on this extraction until the verdict_ready inputs have
+# chain_setup_target ps of setup at SS, while the hold at FF of the paths
+# into them with under chain_free_setup ps of setup keeps chain_hold_floor
+# ps (tune_fast_chains). The swaps keep every wire, so they
+# are not routed again, and the hold ECO reads sign-off's slacks after them.
+set chain_setup_target 10
+set chain_hold_floor 15
+set chain_free_setup 100
+set gate4_net [[[$block findInst u_test_clocks.u_group_gate4.u_cell] findITerm GCLK] getNet]
+set chain_swaps [tune_fast_chains $gate4_net clkeco_fast $signoff_run $chain_setup_target $chain_hold_floor $chain_free_setup]
+utl::info FLW 124 "[llength $chain_swaps] stages of the egress chains to RVT"
 
 eco_begin
 
