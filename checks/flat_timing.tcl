@@ -54,17 +54,18 @@ if {$mode eq "capture"} {
   set_max_delay 4480 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
-# In function mode test_mode is 0, so the reset synchronizers' outputs are
-# their second stages (rl_reset_sync: rst_out_n = test_mode ? rst_in_n :
-# stage[1]) and rst_n and presetn reach only the synchronizers' asynchronous
-# resets, which the function constraints bound to one period of their
-# clocks. With test_mode free, the bypass would also carry them to the
-# synchronous resets of every register behind it (run t23: -2.9 ps at SS
-# from rst_n into the lane counters' snapshot registers), paths that only
-# the test modes have and that the capture constraints time at the test
-# clock.
+# Function mode holds test_mode and scan_en at 0, which this check can't do
+# without stopping the clock at the group gates, so the paths that only the
+# test modes have are taken out by hand. The reset synchronizers then pass
+# their second stage (rl_reset_sync), so rst_n and presetn reach only their
+# asynchronous resets; scan_in reaches only scan inputs; and the group gates'
+# enables are constant, whatever the select registers hold. The test-mode
+# constraints set both resets false (the tester changes them only with the
+# clocks stopped) and time the other two in shift.
 if {$mode eq "func"} {
   set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -from [get_cells {u_test_clocks.group_select*}] -to [get_pins {u_test_clocks.u_group_gate*.u_cell/ENA}]
 }
 if {$routed} {
   set_propagated_clock [all_clocks]

@@ -212,3 +212,55 @@ boundary and the entry to and exit from test mode through it.
      - The script takes the block's units.
      - the FLW-0037 line of run t20's tree stage, quoted in the record of
        run t21, whose tree stage runs t21 to t23 keep
+   * - 19
+     - The egress registers' own clock chains (run t25) are sized on the
+       clock ECO's estimate of new nets, which gives them a lumped
+       capacitance and no resistance. On run t25's first extraction the
+       chains came 47 to 61 ps earlier at FF against an aim of 35 ps, and the
+       181 um chain of lanes 0 and 1 also 30 ps earlier at SS, so their
+       ``verdict_ready`` inputs missed setup by 61.0 ps.
+     - medium
+     - The setup ECO swaps chain stages from SLVT to RVT on sign-off's
+       extraction until the inputs have 10 ps of setup, as long as their hold
+       at FF keeps 15 ps. A swap can only slow a chain, so a chain that
+       extracts slower than its estimate would stay late at FF and leave its
+       inputs to data delay. That case is open and is watched in the clock
+       ECO's FLW-0119 and the setup ECO's FLW-0122 lines of each run.
+     - ``signoff`` slack in every mode and corner (run t25)
+   * - 20
+     - The chains leave the shared tree at group 4's gate, so paths between
+       an egress register and another top register lose most of their common
+       clock path. On trial t25 hold at FF from the egress FIFOs into the
+       lane counters' scan inputs fell from +108.9 to +32.7 ps, and the
+       ``verdict_pass`` outputs held +6.2 ps in shift at FF (release 1.0:
+       +40.3 ps), where the clock ECO had weighed function mode alone.
+     - medium
+     - No change. Every such path passes sign-off at SS, TT and FF in every
+       mode, and the hold ECO answers for scan hops. The margins are listed
+       in the record of run t25.
+     - ``signoff`` slack in function, shift and capture (run t25)
+   * - 21
+     - The flat timing check's new function-mode exception from ``rst_n``
+       and ``presetn`` to every register data pin said that the capture
+       constraints time the reset bypass at the test clock. The shift and
+       capture constraints set both resets false by the tester rule, which
+       changes them only with the clocks stopped.
+     - low
+     - The comment gives the tester rule. The exception itself holds:
+       both ports reach only ``rl_reset_sync``, which passes its second stage
+       while ``test_mode`` is low, and the check can't hold ``test_mode`` at
+       0 without stopping the clock at the group gates. Run t25's check also
+       showed two more paths that only the test modes have (``scan_in`` into
+       scan inputs, -2.4 ps at FF, and the select registers into the group
+       gates' enables, -1.7 ps at SS), which now take the same kind of
+       exception.
+     - flat timing in func at SS and FF (run t25, rerun on its databases)
+   * - 22
+     - The specification's clocking section still gave run t23's branch
+       table and said that every clock end comes to one target, while the
+       egress registers now stand about 41 ps ahead of group 4 at FF by
+       design.
+     - low
+     - The clocking section describes the egress chains and gives run t25's
+       branch table with the egress registers in a row of their own.
+     - the branch table of run t25 (flat timing of the final netlists)

@@ -14,7 +14,7 @@ verdicts leave on the east edge. The APB port is on the north edge, and
 from a bump array of its own on M9. Its ports and registers are specified in
 "Powassan-RL interface", and its design in "Powassan-RL specification".
 
-Figures here come from partition run p11 and top run t23 (release 1.0), the runs whose
+Figures here come from partition run p11 and top run t25, the runs whose
 databases the views were built from, unless a row names another run.
 ``make views`` writes the views and the tables behind these figures into
 ``build/views/`` from whatever databases are in ``build/``, so a later run's
@@ -23,12 +23,12 @@ figures are read from there.
 Outline and pins
 ----------------
 
-The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t23). It uses every
+The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t25). It uses every
 layer from M1 to M9, with signals up to M7 and its supply grid and bump pads on
 M8 and M9, so the chip has no routing over it. All signal pins sit on the
 edges, and ``powassan_rl.pins.csv`` gives each pin's layer and centre.
 
-.. list-table:: Pins of ``powassan_rl`` (runs t9 to t23, the same in the pin list of run t23)
+.. list-table:: Pins of ``powassan_rl`` (runs t9 to t25, the same in the pin list of run t25)
    :header-rows: 1
    :widths: 10 46 16 10 18
 
@@ -83,7 +83,7 @@ function mode. ``pclk`` clocks the APB domain and is asynchronous to ``clk``.
 In test mode the APB domain takes group 4's clock instead, through
 ``rl_clock_mux``.
 
-.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t23)
+.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t25)
    :header-rows: 1
 
    * - clock
@@ -94,21 +94,23 @@ In test mode the APB domain takes group 4's clock instead, through
      - FF, mean (ps)
    * - ``clk``
      - 1.12 ns
-     - 669.6 to 893.3
-     - 776.7
-     - 425.8 to 583.8
-     - 497.7
+     - 672.6 to 896.5
+     - 779.4
+     - 425.3 to 586.8
+     - 498.3
    * - ``pclk``
      - 10 ns
-     - 200.7 to 285.3
-     - 245.7
-     - 118.6 to 166.9
-     - 145.0
+     - 199.7 to 284.5
+     - 244.8
+     - 118.0 to 166.6
+     - 144.5
 
-The earliest ``clk`` registers in run t23 are the core reset's synchronizer,
-which takes its clock 60 ps ahead of the others, and the latest are lane
-counter registers on late leaves (``gen_counters[1]`` at SS,
-``gen_counters[0].u_lane_counters.pass_seen`` at FF).
+The earliest ``clk`` registers in run t25 are the core reset's synchronizer
+at SS, which takes its clock 60 ps ahead of the others, and the egress
+registers at FF, whose clock chains bring them about 40 ps ahead of the rest
+of group 4 there. The latest are lane counter registers on late leaves
+(``gen_counters[1]`` at SS, ``gen_counters[0].u_lane_counters.pass_seen`` at
+FF).
 Each partition's gate stands beside its partition's pin and group 4's at the
 centre of the top's registers, and each branch's insertion at SS and FF is
 tabulated in "Powassan-RL specification", section "Clocking".
@@ -123,7 +125,7 @@ Each budget counts from the mean clock arrival at the block's registers, the
 "mean" column above. The external delay is the chip's share of the cycle, and
 the rest belongs to the block. For example, a descriptor bit launched by a
 chip register must be at the west pin 504 ps after the launching edge reaches
-the block's registers, which at SS in run t23 is 776.7 + 504 = 1,280.7 ps
+the block's registers, which at SS in run t25 is 779.4 + 504 = 1,283.4 ps
 after that edge is at the ``clk`` pin. The budgets are those of
 "Powassan-RL interface", section "Port timing".
 
@@ -207,19 +209,19 @@ Supply and bumps
 
 The block has one supply, ``VDD`` at 0.70 V with ``VSS``. Its bump pads are
 16 um squares on a 50 um pitch, with VDD and VSS alternating in a
-checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, runs t9 to t23). The first pad
+checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, runs t9 to t25). The first pad
 centre is at (25, 25) um from the block's south-west corner. The pads are the
 ``area`` rows of ``powassan_rl.pins.csv``.
 
 The supply is sized at 1.25 times the attack workload, in which all eight
 lanes run at full rate with every packet violating. The block then draws
-75.5 mW (run t23, with each partition at 15.02 mW, its sign-off figure of
+75.6 mW (run t25, with each partition at 15.02 mW, its sign-off figure of
 run p10; run p11 draws 15.00 mW), so
-the sizing figure is 1.25 x 75.5 = 94.4 mW, or 134.9 mA at 0.70 V and
-about 7.5 mA per VDD bump. Of the 75.5 mW, 62.1 mW are the partitions and
-the event SRAMs, whose SRAM figures are fixed (see below), and 7.9 mW the
-top's clock. In the top's own shift slot the block draws 26.8 mW, and in
-the partitions' slot 42.1 mW (run t23).
+the sizing figure is 1.25 x 75.6 = 94.5 mW, or 135.0 mA at 0.70 V and
+about 7.5 mA per VDD bump. Of the 75.6 mW, 62.1 mW are the partitions and
+the event SRAMs, whose SRAM figures are fixed (see below), and 8.0 mW the
+top's clock. In the top's own shift slot the block draws 26.9 mW, and in
+the partitions' slot 42.1 mW (run t25).
 
 The static drop may be 3% of the supply at 1.25 times the workload, which is
 2.4% at the workload itself. The drops of the two levels add from bump to
@@ -244,7 +246,7 @@ are outside it.
      - attack
      - 1.52% (VDD), 1.28% (VSS)
      - 1.9%
-     - t23
+     - t25
    * - partition
      - worst 2 ns shift slot, bounded at five times the shift phase's
        0.067% (``checks/shift_ir.py``, since ``signoff`` judges whole cycles
@@ -255,14 +257,14 @@ are outside it.
    * - top
      - its own group's 2 ns slot, a whole cycle of its test clock, judged by
        ``signoff``
-     - 1.46% (VDD), 1.11% (VSS)
+     - 1.46% (VDD), 1.12% (VSS)
      - 1.9%
-     - t23
+     - t25
    * - top
      - the partitions' 2 ns slot, judged by ``signoff``
      - 0.54% (VDD), 0.50% (VSS)
      - 1.9%
-     - t23
+     - t25
 
 Test interface
 --------------
@@ -293,7 +295,7 @@ in any 2 ns. In shift and capture ``clk`` is the 2.0 ns test clock.
      - 0
      - test clock 2.0 ns, all groups pulsed on every cycle
 
-.. list-table:: Scan groups (runs t9 to t23; the chain map of run t23 in the views)
+.. list-table:: Scan groups (runs t9 to t25; the chain map of run t25 in the views)
    :header-rows: 1
 
    * - group
@@ -398,7 +400,7 @@ Shift simulation
 levels with the staggered group clocks and checks each group's pulses fall in
 its own slot.
 
-.. list-table:: Shift simulation on the final netlists (run t23 with p11, as in run t9 with p6)
+.. list-table:: Shift simulation on the final netlists (run t25 with p11, as in run t9 with p6)
    :header-rows: 1
 
    * - case
@@ -475,7 +477,7 @@ Partition timing view
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
 over 3 ps or a missing path. In run p11 every judged figure agrees within
-3 ps at both corners (checked again in run t23's ``make signoff``). ``make boundary-timing-catches`` shows the check
+3 ps at both corners (checked again in run t25's ``make signoff``). ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
 The view is written without OCV. The top's derates scale its clock-to-output
@@ -504,13 +506,15 @@ setup margin of -57.3 and -45.6 ps, a ``desc_valid[0]`` hold margin of 77.5
 and 89.2 ps, 231.3 and 219.7 ps from ``clk`` to ``verdict_valid[0]`` at the
 earliest, and a ``clk`` insertion of 111.9 to 158.5 ps; every figure that
 ``make boundary-timing`` judges agrees between view and routed partition
-within 3 ps at both corners (in run t23's ``make signoff``, on run p11's
+within 3 ps at both corners (in run t25's ``make signoff``, on run p11's
 views).
 
-Flat timing with the partition netlists in the top covers these paths, and
-in run t23 the paths across each partition's boundary pass in every mode at
-both corners, with at least 0.5 ps of hold at FF (run t21: 2.6 ps; run t9:
-5.7 ps; runs t13 and t19 missed by up to 3.0 ps). Chip timing that must be
+Flat timing with the partition netlists in the top covers these paths. In
+run t25 the paths across the boundaries of partitions 0, 1 and 3 pass in
+every mode at both corners, with at least 5.4 ps of hold at FF, and hold from
+partition 2 into the event ring misses by 2.3 ps at FF, where sign-off on
+the views reads +5.8 ps (run t23: every boundary passed with at least 0.5
+ps; runs t13 and t19 missed by up to 3.0 ps). Chip timing that must be
 exact at the partitions' boundary uses ``rl_partition.v`` and its SPEF in
 place of the view.
 
@@ -527,20 +531,19 @@ SRAM, and the event ring's reads and writes.
 The SRAMs' power is fixed by the specification rather than taken from a
 model, at 1.5 mW a bank SRAM, 0.5 mW a profile SRAM and 1.0 mW an event SRAM
 in function mode, and 0.1 mW each in shift. These are 52.0 of the block's
-75.5 mW in run t23 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
+75.6 mW in run t25 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
 2 event SRAMs at 1.0 mW), so the power, the bump current and the IR drop
 above are estimates in the same measure.
 
 Known misses
 ------------
 
-The partition signs off (run p11). The top's sign-off is open in slack (run
-t23, release 1.0, record "Shared hold chains, the egress inputs' timing
-window and the release run"), and its misses at the ports bear on
-integration: an integrator who holds ``verdict_ready`` to the budget's
-minimum of 0 ps after the mean clock arrival may see the egress FIFOs take
-a changing value at FF. The views, the chain map and the IR maps in
-``runs/`` come from runs p11 and t23.
+Both levels sign off (partition run p11, top run t25, record "The egress
+registers' own clock feed and a second hold pass"). The egress registers
+take the clock about 40 ps ahead of the rest of group 4 at FF, and their
+``verdict_pass`` outputs hold 19.1 ps at FF in function mode and 6.2 ps in
+shift. The views, the chain map and the IR maps in ``runs/`` come from runs
+p11 and t25. Two of the project's own checks still miss at the top.
 
 .. list-table::
    :header-rows: 1
@@ -550,19 +553,15 @@ a changing value at FF. The views, the chain map and the IR maps in
      - figure
      - limit
      - run
-   * - hold, function mode and capture, FF
-     - -16.4 ps on 54 egress FIFO inputs from ``verdict_ready`` (-15.9 ps in
-       capture on 52); TT and shift pass
-     - 0
-     - t23
    * - the project's own clock slew check
-     - 108.3 ps at SS on buffer inputs at the end of long single-load clock
-       nets (72 pins); every register clock pin is under the limit
+     - 102.3 ps at SS on buffer inputs at the far loads of trunk nets and on
+       long single-load clock nets (80 pins, 12 of them register clock pins
+       of one leaf at up to 63.7 ps); sign-off's clock check passes (47.9 ps)
      - 60 ps
-     - t23
+     - t25
    * - the project's flat timing
-     - -25.2 ps of hold at FF on the same inputs, counted from the mean of
-       both levels' registers; -2.9 ps of setup at SS on a test-mode
-       ``rst_n`` path that the flow constraints leave open
+     - -2.3 ps of hold at FF from ``u_partition2/event_rate[17]`` into
+       ``u_event_ring.hold_record[277]``, which sign-off on the views gives
+       +5.8 ps
      - 0
-     - t23
+     - t25

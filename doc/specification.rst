@@ -1191,7 +1191,9 @@ where the top's registers took the edge 40 to 60 ps after the partitions', since
 deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
 then missed by 0.3 and 3.0 ps in flat timing at FF in run t13; every
 partition's boundary passes in runs t21 and t23 (hold at least +2.6 and
-+0.5 ps at FF).
++0.5 ps at FF). In run t25, hold from partition 2 into the event ring misses
+by 2.3 ps in flat timing at FF, where sign-off on the partition's views
+reads +5.8 ps.
 
 From run t15 on, the tree stage mends the builder's network before any
 repair: each leaf buffer moves to the centre of its registers, registers
@@ -1317,11 +1319,24 @@ and hold on shortest paths"). From run t23 on, no RVT delay buffer stays
 ahead of a straightened subtree that takes its FF arrival past the median,
 so that the egress registers keep the FF time that straightening saves
 (record "Shared hold chains, the egress inputs' timing window and the
-release run"). The flat timing of the final netlists of both
-levels with sign-off's parasitics gives each branch's insertion, in ps from
-the ``clk`` pin, the registers' mean with their least and greatest:
+release run").
 
-.. list-table:: Clock branches of the top and the partitions, final netlists (run t23 with p11, release 1.0)
+From run t25 on, the egress FIFO registers no longer take their clock
+through group 4's register tree, whose trunk climbs the spine's centre before
+it turns east. Their subtrees hang on two chains of their own from group 4's
+gate output, 16 and 21 stages of RVT BUFx2 and SLVT BUFx4, which keep their
+SS arrival and bring them about 40 ps earlier at FF, and the setup ECO sets
+the chains' thresholds on sign-off's extraction. The ``verdict_ready``
+inputs' budget counts from the mean clock arrival, so their hold at FF and
+setup at SS share one window, and the egress registers therefore stand ahead
+of the rest of group 4 at FF by design, within the 56 ps port skew limit
+(record "The egress registers' own clock feed and a second hold pass"). The
+flat timing of the final netlists of both levels with sign-off's parasitics
+gives each branch's insertion, in ps from the ``clk`` pin, the registers'
+mean with their least and greatest. The egress row is read on the top's
+sign-off database with the partitions' views.
+
+.. list-table:: Clock branches of the top and the partitions, final netlists (run t25 with p11)
    :header-rows: 1
 
    * - branch
@@ -1330,30 +1345,35 @@ the ``clk`` pin, the registers' mean with their least and greatest:
      - gate clock pin, FF
      - registers, FF
    * - group 0 (``u_partition0``)
-     - 575.0
-     - 821.6 (777.7 to 851.3)
-     - 350.0
-     - 504.7 (483.6 to 530.9)
+     - 571.6
+     - 818.2 (774.3 to 847.9)
+     - 347.1
+     - 501.8 (480.7 to 528.0)
    * - group 1 (``u_partition1``)
-     - 584.7
-     - 828.1 (784.2 to 857.8)
-     - 350.6
-     - 503.2 (482.0 to 529.3)
+     - 580.7
+     - 824.1 (780.3 to 853.9)
+     - 347.1
+     - 499.7 (478.5 to 525.8)
    * - group 2 (``u_partition2``)
-     - 557.3
-     - 800.5 (756.6 to 830.2)
-     - 362.3
-     - 514.7 (493.6 to 540.9)
+     - 556.8
+     - 800.0 (756.1 to 829.7)
+     - 362.1
+     - 514.6 (493.4 to 540.7)
    * - group 3 (``u_partition3``)
-     - 571.3
-     - 817.3 (773.4 to 847.0)
-     - 376.4
-     - 530.7 (509.5 to 556.8)
+     - 571.2
+     - 817.2 (773.3 to 846.9)
+     - 376.5
+     - 530.8 (509.6 to 556.9)
    * - group 4 (top)
-     - 109.5
-     - 825.0 (754.4 to 893.3)
-     - 62.5
-     - 527.8 (478.0 to 583.8)
+     - 110.3
+     - 828.1 (758.1 to 896.5)
+     - 63.3
+     - 528.5 (480.3 to 586.8)
+   * - of which the egress registers
+     - 110.3
+     - 804.0 (785.0 to 843.0)
+     - 63.3
+     - 485.7 (480.3 to 497.8)
 
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival

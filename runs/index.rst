@@ -539,3 +539,36 @@ this table give each run's cause and fix.
      - n/a
      - n/a
      - `Shared hold chains, the egress inputs' timing window and the release run <closure_t22.rst>`__
+   * - t25
+     - powassan_rl
+     - clock ECO with the egress registers' own chains from group 4's gate, setup ECO with the chains' thresholds set on sign-off's extraction, hold ECO in two passes; ``make signoff``: SIGNOFF PASS at both levels (the partition p11); own clock slew and flat timing fail
+     - +7.4
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 33,387
+     - 4,476
+     - `The egress registers' own clock feed and a second hold pass <closure_t25.rst>`__
+   * - t26a
+     - powassan_rl
+     - trial on run t25's scripts: the clock ECO also splits wide trunk nets and repeats long single-load nets; own clock slew 7 pins over on its clock ECO's extraction (t25: 96); setup after the setup ECO -13.3; not taken
+     - -13.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The egress registers' own clock feed and a second hold pass <closure_t25.rst>`__
+   * - t26b
+     - powassan_rl
+     - trial: the same repairs in a first clock ECO pass, the balance in a second on the first's extraction; balance target 848.7 ps (t25: 828.5); setup after the setup ECO -41.9; stopped, not taken
+     - -41.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The egress registers' own clock feed and a second hold pass <closure_t25.rst>`__

@@ -4,8 +4,10 @@ import pya
 colors = {
     "die": 0x000000, "macro": 0x808080, "lane0": 0x1f77b4, "lane1": 0xd62728, "profile": 0x2ca02c,
     "event_ring": 0x9467bd, "apb": 0x8c564b, "core_regs": 0xe377c2, "ingress": 0xff7f0e,
-    "egress": 0x17becf, "counters": 0xbcbd22, "other": 0xb0b0b0,
+    "egress": 0x17becf, "counters": 0xbcbd22, "other": 0xb0b0b0, "egress_clock": 0xff0000,
 }
+# The egress registers' clock chains are drawn 2 um larger, to show at this scale.
+grown = {"egress_clock": 2.0}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
@@ -15,7 +17,8 @@ for line in open(boxes):
     x0, y0, x1, y1 = (float(number) for number in numbers)
     if group not in layers:
         layers[group] = layout.layer(len(layers) + 1, 0, group)
-    box = pya.DBox(x0, y0, x1, y1)
+    margin = grown.get(group, 0.0)
+    box = pya.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin)
     if group == "die":
         top.shapes(layers[group]).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1), pya.DPoint(x0, y0)], 0.5))
     else:

@@ -10,58 +10,56 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level of release 1.0, run t23](runs/top_t23.png)
+![Top level of run t25](runs/top_t25.png)
 
-*Top level of release 1.0 after routing and the clock, setup and hold ECOs
-(run t23): the four partitions (grey) above the spine, the event SRAMs'
-columns at its centre kept free of cells, the event ring (purple) and the
-lane counters (olive) round them, the descriptor registers in columns at the
-west edge (orange) and the egress registers at the east edge (cyan).*
+*Top level of run t25 after routing and the clock, setup and hold ECOs: the
+four partitions (grey) above the spine, the event SRAMs' columns at its
+centre kept free of cells, the event ring (purple) and the lane counters
+(olive) round them, the descriptor registers in columns at the west edge
+(orange), the egress registers at the east edge (cyan), and the egress
+registers' own clock chains from group 4's gate (red, drawn larger).*
 
-## Release 1.0
+## Sign-off
 
-Release 1.0 is the design and flow at commit `a0daa39`. Its `make signoff`
-is run t23 (partition run p11, top run t23). The records of that run, the
-views' run label and comments in the make files were committed after it;
-no stage that builds a database changed. **The block is not signed off.**
+Run t25's `make signoff` ran at commit `602e201` with a clean working tree
+and ends **SIGNOFF PASS at both levels**: the partition `rl_partition` (run
+p11) and the top `powassan_rl`, in function, shift and capture, with power
+and IR for the attack workload and the shift phase. Its top-level runs
+wrote their figures to `runs/signoff.csv` (`make signoff SIGNOFF_RECORD=1`).
+The top's setup holds +7.4 ps at SS and its hold +2.7 ps at FF. The egress
+FIFO inputs from `verdict_ready`, which kept release 1.0 (run t23) from
+signing off at -16.4 ps, now hold +19.6 ps, because the egress registers take
+their clock from chains of their own that come about 40 ps earlier at FF and
+keep their SS arrival (record `runs/closure_t25.rst`).
 
-The partition signs off (SIGNOFF PASS, and `signoff run --release` passes
-on it) in function, shift and capture, with power and IR for the attack
-workload and the shift phase, and its own clock slew, shift-slot IR and
-timing-view checks pass at SS and FF. The top ends `SIGNOFF OPEN`, open in
-slack and in the record row that waits for a run that passes, so its
-release bars were not run. In run t23 setup passes in every mode (+4.3
-ps), and so do hold at TT and in shift, clocks, electrical, IR (1.52% on
-VDD and 1.28% on VSS against 1.9%), port skew, DRC, LVS, routing,
-parasitics, crossings, equivalence and the function checks. Hold at FF
-misses by 16.4 ps on 54 egress FIFO inputs from `verdict_ready` (-15.9 ps
-in capture). The project's own clock slew check fails at the top on 72
-buffer inputs at the end of long single-load clock nets, and its flat
-timing fails on the same `verdict_ready` inputs and on a test-mode `rst_n`
-path. Every miss is listed under "Open items" and in `signoff/pending` with
-its figure and cause, and the record is `runs/closure_t22.rst`.
+Two of the project's own checks still fail at the top. The clock slew
+check finds 80 clock pins over 60 ps at SS (worst 102.3 ps), and the flat
+timing of both levels misses hold at FF by 2.3 ps on a path from partition 2
+into the event ring, which sign-off on the partition's views passes with
++5.8 ps. "Open items" below gives each with its cause. Release 1.0 (commit
+`a0daa39`, run t23) stays as it was released.
 
 ## Targets and results
 
-Measured in run t23's `make signoff` (partition p11) unless named.
+Measured in run t25's `make signoff` (partition p11) unless named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, signed off; top +4.3 ps, every mode passes | p11 at 8702de8, t23 at a0daa39 |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF, signed off; top -16.4 ps at FF in function mode and -15.9 ps in capture (54 and 52 egress FIFO inputs from `verdict_ready`), TT and shift pass (t21: -21.1 ps on 67, -8.6 ps in shift) | p11, t23 |
-| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t23 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +7.4 ps, both signed off in every mode | p11 at 8702de8, t25 at 602e201 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +2.7 ps at FF, both signed off; the `verdict_ready` inputs +19.6 ps at FF (t23: -16.4 ps on 54) | p11, t25 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t25 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | 15.5% of the block's 102,794 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t23 |
+| SLVT share | at most 25% of cells | 15.5% of the block's 103,083 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t25 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t23 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t23 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t23's `make signoff`) |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t23's `make signoff`) |
-| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.5 mW; shift slots 1.46% (the top's own) and 0.54% (the partitions') | t23 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top passes sign-off (47.1 ps), and the own check fails on 72 buffer inputs at SS, worst 108.3 ps (t21: 77 pins, 102.2 ps) | p11, t23 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t23 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,098 at the top after its ECOs, 102,794 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,582 more from the hold ECO (t21: 3,039) | p11, t23 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition SIGNOFF PASS (the shift-slot IR by the own check); top SIGNOFF OPEN, open in slack (hold at FF) and in the record row | p11, t23 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t25 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t25 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t25's `make signoff`) |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t25's `make signoff`) |
+| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.6 mW; shift slots 1.46% (the top's own) and 0.54% (the partitions') | t25 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top passes sign-off (47.9 ps at its register pins at TT), and the own check fails on 80 clock pins at SS (12 of them register pins, up to 63.7 ps) and 54 at FF, worst 102.3 ps (t23: 72 pins, 108.3 ps) | p11, t25 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t25 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,387 at the top after its ECOs, 103,083 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,834 more from the hold ECO's two passes (t23: 2,582) | p11, t25 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check) | p11, t25 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -93,7 +91,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-place` | the partition from RTL to its routed abstract (clock tree, routing, fill and its LEF and Liberty views), then the top from RTL through detailed placement; it takes hours |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS (`make rl_partition-abstract` writes its LEF and Liberty views) |
-| `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`) |
+| `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps, the egress clock chains' thresholds first) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, sign-off's timing and a second hold ECO pass for what the first one's routing moved, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`) |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay |
 | `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
@@ -126,44 +124,45 @@ Each stands in `signoff/pending` with its figure. The records are in
 `runs/`: runs t1 to t9 in `top_placement.rst`, `top_clock_tree.rst` and
 `top_backend.rst`, t10 to t14 in `closure.rst`, t15, t16 and p11 in
 `closure_t15.rst`, t17 to t19 in `closure_t17.rst`, t20 in
-`closure_t20.rst`, t21 in `closure_t21.rst`, and t22, t23 and the trial t24a
-in `closure_t22.rst`.
+`closure_t20.rst`, t21 in `closure_t21.rst`, t22, t23 and the trial t24a
+in `closure_t22.rst`, and t25 with the trials t26a and t26b in
+`closure_t25.rst`.
 
-- Top hold at FF (run t23, release 1.0): -16.4 ps on 54 egress FIFO inputs
-  from `verdict_ready` (-15.9 ps in capture on 52; TT and shift pass). Each
-  input counts from the register at the mean clock arrival with 5% OCV on
-  both whole clock paths, which alone costs about 78 ps of setup at SS and
-  50 ps of hold at FF on run t23's insertion (776.7 and 497.7 ps at the
-  mean), and the egress registers
-  stand after the mean at FF and before it at SS. The shortest path of each
-  input shares its cells with the longest, and every ps of delay put on it
-  costs about 2 ps of setup at SS (2.6 for the RVT BUFx2 stages, 2.0 for
-  BUFx4 SLVT ones, measured on run t21's 3,039 ECO buffers), so the delay that hold asks doesn't fit in the setup
-  slack that is left. Tried: straight clock feeds (t21), chains shared at the
-  endpoint and SLVT stages (t22), no RVT delay past the median at FF on the
-  straight feeds, which took the egress subtrees' RVT delay buffers out
-  (t23), finer SLVT stages (t24a, not taken). Not tried: a
-  second clock ECO pass on the extraction of the first, less insertion delay
-  at the top, and an egress branch that slows from FF to SS as the mean
-  does.
+- The top's own clock slew check (run t25): 80 of 9,754 clock pins over 60
+  ps at SS and 54 at FF, worst 102.3 ps at SS at `clkrep_17_1/A`. Most are
+  buffer inputs at the far loads of trunk nets whose driver the clock ECO
+  made stronger and on single-load nets of 82 to 96 um that the legaliser
+  left; 12 are register clock pins of one RVT leaf (`clkleafm_93`, up to
+  63.7 ps). Sign-off's clock check, which reads the register pins at TT,
+  passes (47.9 ps). Tried: splitting slow leaf nets and stronger drivers
+  (runs t20 to t25), splitting wide trunk nets and repeating long single-load
+  nets in the clock ECO (trial t26a: 7 pins over on its extraction, but
+  setup -13.3 ps after the setup ECO), and the same repairs in a first pass
+  of the clock ECO with the balance in a second (trial t26b: setup -41.9 ps
+  after the setup ECO, the balance target 20 ps later at SS). Neither trial
+  was taken.
+- Flat timing (run t25, both levels' final netlists with sign-off's
+  parasitics): every mode passes at SS and shift passes at FF, but function
+  and capture hold at FF miss by 2.3 ps from `u_partition2/event_rate[17]`
+  into `u_event_ring.hold_record[277]`, which sign-off's timing on the
+  partition's views gives +5.8 ps. The 8.1 ps between the two readings was
+  not traced. `make signoff` of run t25 ran the check at commit `602e201`,
+  whose function mode still timed paths that only the test modes have
+  (`scan_in` into scan inputs, -2.4 ps at FF, and the select registers into
+  the group gates' enables, -1.7 ps at SS); the check now takes them out,
+  as it already did for the reset bypass, and was run again on the same
+  databases with the result above.
 - Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
-  2,582 from the hold ECO (run t23; t21: 3,039), 2,513 of them in front of
-  endpoints, where the paths that meet share them. The block holds 102,794
-  cells against about 101,000 (run t23). The classes are in the record of run t20 and
-  `make hold-buffers`.
-- Own checks on run t23 (in `make signoff`): chains, the shift simulation on
-  the final netlists (88 of 88 chains intact, and it fails on a broken chain
-  and on an open group gate), the targets, the partition's clock slew,
-  shift-slot IR and its timing view at the boundary pass. The top's clock
-  slew check fails on 72 pins at SS and 42 at FF, worst 108.3 ps at SS at
-  `clkrep_17_1/A`: buffer inputs at the end of long single-load clock nets,
-  which the clock ECO's slew repair does not touch; every register clock pin
-  is under 60 ps. Flat timing: function hold -25.2 ps and capture hold -24.9
-  ps at FF (the `verdict_ready` inputs, counted from the mean of both levels'
-  registers), setup -2.9 ps at SS on the `rst_n` bound into the lane
-  counters' snapshot registers, a path that exists only with `test_mode`
-  high, which the flow constraints leave free; shift passes, and every
-  partition's boundary passes (hold at least +0.5 ps at FF).
+  2,834 from the hold ECO's two passes (run t25; t23: 2,582), 2,829 of them
+  in front of endpoints, where the paths that meet share them. The block
+  holds 103,083 cells against about 101,000 (run t25). The classes are in
+  the record of run t20 and `make hold-buffers`.
+- The egress registers' own clock chains rest on the clock ECO's estimate
+  of new nets, which missed by 12 to 30 ps in run t25, and the setup ECO's
+  threshold swaps can only slow a chain. A chain that extracts slower than
+  its estimate would leave its `verdict_ready` inputs to data delay again.
+  The egress registers also stand 45.5 ps from the mean clock arrival at
+  FF against sign-off's port skew limit of 56 ps.
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`. They stand as run, so that the runs' scripts
@@ -174,9 +173,9 @@ in `closure_t22.rst`.
   ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
   times the shift phase's drop (0.334% of 0.5%, run p11). Asked again with
   run t21 (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
-  refuses: "holds no whole cycle", and again with run t23. The top's slots
-  are whole cycles of its 2 ns test clock and `signoff` judges them (run
-  t23: 1.46% and 0.54% of 1.9%).
+  refuses: "holds no whole cycle", and again with runs t23 and t25. The
+  top's slots are whole cycles of its 2 ns test clock and `signoff` judges
+  them (run t25: 1.46% and 0.54% of 1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
   (run f1).
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
@@ -197,13 +196,15 @@ in `closure_t22.rst`.
   arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- Release 1.0's `make signoff` ran whole at commit `a0daa39` with a clean
+- Run t25's `make signoff` ran whole at commit `602e201` with a clean
   working tree, on the build that earlier runs left (partition p11, top
-  t23), not from an empty build folder: each stage reran where its inputs'
-  content had changed (the top from run t20's route on: clock ECO, setup
-  ECO, hold ECO and GDS), and the rest came from the committed scripts stage
-  by stage in earlier runs. The views (`make views`) and the IR maps (`make
-  ir-maps`, in `runs/`) were built from those databases and sign-off runs.
+  from run t20's route), not from an empty build folder: each stage reran
+  where its inputs' content had changed (the top's route timing, clock
+  ECO, setup ECO, both hold ECO passes and GDS), and the rest came from the
+  committed scripts stage by stage in earlier runs. Release 1.0's (run t23,
+  commit `a0daa39`) ran the same way. The views (`make views`) and the IR
+  maps (`make ir-maps`, in `runs/`) were built from run t25's databases and
+  sign-off runs.
 - `insert_buffer` appends a counter of its own to the name that the hold
   ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`); the
   names stay unique, and no script reads them back.
