@@ -263,6 +263,10 @@ SETUP_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.setup
 HOLD_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.hold
 ECO_HOLD_TARGET ?= 8
 ECO_LAST_HOLD_TARGET ?= 3
+# The second pass also keeps hold from the partitions' pins ECO_BOUNDARY_MARGIN
+# ps above its target, for the flat timing of both levels (run t25: 8.1 ps
+# less hold there than sign-off's on the views).
+ECO_BOUNDARY_MARGIN ?= 10
 CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
 SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/corners.tcl
 ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
@@ -322,7 +326,8 @@ powassan_rl-eco2: powassan_rl-hold-timing
 	  $(HOLD_TIMING_DIR).json $$(ls $(HOLD_TIMING_DIR)/timing/*/*/sta.tsv) \
 	  $(HOLD_TIMING_DIR)/parasitics/SS.spef $(HOLD_TIMING_DIR)/parasitics/FF.spef -- \
 	  env $(powassan_rl_ENV) ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 ECO_SIGNOFF=$(HOLD_TIMING_DIR) \
-	  ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
+	  ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) \
+	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
 # hand-off views (flow/views.mk, included below)
 VIEWS_DIR := $(BUILD_ROOT)/views

@@ -51,6 +51,12 @@ set block [ord::get_db_block]
 
 # endpoint slacks
 # A row: slack, min or max, check, ..., slack in ns, endpoint pin, startpoint.
+# Hold from a partition's pin counts ECO_BOUNDARY_MARGIN ps less: sign-off
+# times the partitions by their views, and the flat timing of both levels'
+# netlists read 8.1 ps less hold at FF from u_partition2/event_rate[17] into
+# the event ring than sign-off did in run t25.
+set boundary_margin [expr {[info exists ::env(ECO_BOUNDARY_MARGIN)] ? $::env(ECO_BOUNDARY_MARGIN) : 0}]
+set boundary_endpoints {}
 set hold {}
 set hold_corners {}
 set setup {}
@@ -69,6 +75,10 @@ foreach table $tables {
     set check [lindex $fields 2]
     set slack [expr {[lindex $fields 4] * 1000.0}]
     set pin [lindex $fields 5]
+    if {$check eq "hold" && [string match u_partition*/* [lindex $fields 6]]} {
+      set slack [expr {$slack - $boundary_margin}]
+      dict set boundary_endpoints $pin 1
+    }
     if {$check eq "hold"} {
       if {![dict exists $hold $pin] || $slack < [dict get $hold $pin]} {
         dict set hold $pin $slack
@@ -87,7 +97,7 @@ foreach table $tables {
   }
   close $file
 }
-utl::info FLW 61 "[llength $tables] endpoint tables, [dict size $hold] hold endpoints"
+utl::info FLW 61 "[llength $tables] endpoint tables, [dict size $hold] hold endpoints, [dict size $boundary_endpoints] from partitions at $boundary_margin ps of margin"
 
 # the flow's timer on sign-off's parasitics
 # Sign-off's tables say which endpoints are short of hold and by how much;
