@@ -226,7 +226,7 @@ boundary and the entry to and exit from test mode through it.
        extracts slower than its estimate would stay late at FF and leave its
        inputs to data delay. That case is open and is watched in the clock
        ECO's FLW-0119 and the setup ECO's FLW-0122 lines of each run.
-     - ``signoff`` slack in every mode and corner (run t25)
+     - ``signoff`` slack in every mode and corner (runs t25 and t27)
    * - 20
      - The chains leave the shared tree at group 4's gate, so paths between
        an egress register and another top register lose most of their common
@@ -238,7 +238,8 @@ boundary and the entry to and exit from test mode through it.
      - No change. Every such path passes sign-off at SS, TT and FF in every
        mode, and the hold ECO answers for scan hops. The margins are listed
        in the record of run t25.
-     - ``signoff`` slack in function, shift and capture (run t25)
+     - ``signoff`` slack in function, shift and capture (runs t25 and t27;
+       the shift output hold is +3.8 ps in run t27)
    * - 21
      - The flat timing check's new function-mode exception from ``rst_n``
        and ``presetn`` to every register data pin said that the capture
@@ -254,7 +255,8 @@ boundary and the entry to and exit from test mode through it.
        scan inputs, -2.4 ps at FF, and the select registers into the group
        gates' enables, -1.7 ps at SS), which now take the same kind of
        exception.
-     - flat timing in func at SS and FF (run t25, rerun on its databases)
+     - flat timing in func at SS and FF (run t25, rerun on its databases,
+       and run t27)
    * - 22
      - The specification's clocking section still gave run t23's branch
        table and said that every clock end comes to one target, while the

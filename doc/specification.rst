@@ -1191,9 +1191,11 @@ where the top's registers took the edge 40 to 60 ps after the partitions', since
 deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
 then missed by 0.3 and 3.0 ps in flat timing at FF in run t13; every
 partition's boundary passes in runs t21 and t23 (hold at least +2.6 and
-+0.5 ps at FF). In run t25, hold from partition 2 into the event ring misses
-by 2.3 ps in flat timing at FF, where sign-off on the partition's views
-reads +5.8 ps.
++0.5 ps at FF). In run t25, hold from partition 2 into the event ring missed
+by 2.3 ps in flat timing at FF, where sign-off on the partition's views read
++5.8 ps. From run t27 on, the top's last hold ECO pass keeps 10 ps more hold
+on every path from a partition's pin, and every boundary passes in flat
+timing (at least +6.4 ps of hold at FF).
 
 From run t15 on, the tree stage mends the builder's network before any
 repair: each leaf buffer moves to the centre of its registers, registers

@@ -1,5 +1,5 @@
-The egress registers' own clock feed and a second hold pass (runs t25 and t26)
-==============================================================================
+The egress registers' own clock feed and a second hold pass (runs t25 to t27)
+=============================================================================
 
 Release 1.0 (run t23) left the top short of hold at FF on 54 egress FIFO
 inputs from ``verdict_ready`` (-16.4 ps), with too little setup at SS on the
@@ -7,7 +7,9 @@ same paths for the data delay that hold asks. Run t25 changes where the egress
 registers take their clock from, so that they stand early at FF and keep
 their SS arrival, and adds a second pass of the hold ECO. Its ``make signoff``
 ends SIGNOFF PASS at both levels. Runs t26a and t26b are trials on the
-project's own clock slew check. Figures are sign-off's unless marked.
+project's own clock slew check, and run t27 keeps hold margin at the
+partitions' boundary for the flat timing of both levels. Figures are
+sign-off's unless marked.
 
 Where the egress clock lost its FF time
 ---------------------------------------
@@ -28,8 +30,9 @@ runs east to the egress columns:
    u_egress.gen_lane[2]...read_pointer[0]/CLK  (588.2, 31.2) 794.0     526.6
 
 The 352.6 ps at SS from ``clkbuf_0_core_clk_regs`` to ``clkbuf_3_5_2`` are
-SLVT stages and wire, which slow by 1.46 from FF to SS where the mean of the
-core's registers slows by about 1.6. The egress registers therefore stood
+SLVT stages and wire, which slow by 1.46 from FF to SS where the mean clock
+arrival of the core's registers slows by 1.56 (776.7 against 497.7 ps in run
+t23). The egress registers therefore stood
 after the mean at FF wherever they met it at SS, and each input's hold window
 (FF hold plus SS setup, with data delay costing 2.0 to 2.6 ps at SS for each
 ps at FF) was about zero. Lane 2 had -1.0 ps of room, so no data delay could
@@ -190,6 +193,68 @@ registers and other top registers lost most of their common clock path
 (hold at FF +32.7 ps, run t23 +108.9 ps), and the ``verdict_pass`` outputs
 hold 6.2 ps in shift at FF (run t23 +40.3 ps).
 
+Run t27: hold margin at the partitions' boundary
+------------------------------------------------
+
+The flat timing of both levels' netlists read hold at FF from
+``u_partition2/event_rate[17]`` into ``u_event_ring.hold_record[277]`` 8.1
+ps lower than sign-off did on the partition's views (-2.3 against +5.8 ps).
+The hold ECO's second pass now counts hold from a partition's pin 10 ps
+lower (``ECO_BOUNDARY_MARGIN``), so that it keeps 13 ps on those paths. Its
+first pass gave run t25's database bit for bit, and the second put 13
+buffers (run t25: 4)::
+
+   [INFO FLW-0061] 9 endpoint tables, 9579 hold endpoints, 437 from partitions at 10 ps of margin
+   [INFO FLW-0063] 13 delay buffers at 13 pins (13 in front of endpoints, 0 on paths ahead of them, 0 of them SLVT), 0 paths short of setup room
+
+Sign-off's worst hold from a partition's pin rose from +5.8 to +11.0 ps, and
+the flat timing passes in every mode, with at least 6.4 ps of hold at FF
+across each boundary. Run t27's ``make signoff`` ran at commit 47ea614 with
+``SIGNOFF_RECORD=1``::
+
+   SIGNOFF PASS rl_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS powassan_rl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run t25
+     - run t27
+   * - setup, worst mode
+     - +7.4 ps
+     - +8.0 ps
+   * - hold, worst mode and corner
+     - +2.7 ps at FF
+     - +2.4 ps at FF
+   * - ``verdict_ready`` hold at FF, worst
+     - +19.6 ps
+     - +19.4 ps
+   * - ``verdict_pass`` output hold at FF, function and shift
+     - +19.1 and +6.2 ps
+     - +18.4 and +3.8 ps
+   * - hold from a partition's pin at FF, sign-off
+     - +5.8 ps
+     - +11.0 ps
+   * - flat timing, worst hold at FF (function and capture)
+     - -2.3 ps
+     - +0.6 ps
+   * - flat timing, worst setup at SS (function)
+     - +7.4 ps
+     - +8.0 ps
+   * - own clock slew check at SS
+     - 80 pins over, worst 102.3 ps
+     - 74 pins over, worst 107.3 ps
+   * - top cells
+     - 33,387
+     - 33,396
+   * - IR, attack workload
+     - 1.52% VDD, 1.28% VSS at 75.6 mW
+     - 1.52% VDD, 1.28% VSS at 75.6 mW
+
+The clock slew check's count moves by several pins with each hold ECO
+pass, since the router also moves the clock nets next to the new buffers.
+
 The project's own clock slew (runs t26a and t26b)
 -------------------------------------------------
 
@@ -231,11 +296,12 @@ did the reset bypass, and was run again on the same netlists and parasitics.
 Every mode then passes at SS, shift passes at FF, and function and capture
 hold at FF miss by 2.3 ps from ``u_partition2/event_rate[17]`` into
 ``u_event_ring.hold_record[277]``, which sign-off on the partition's views
-gives +5.8 ps. The 8.1 ps between the two readings was not traced, and the
-path was not given hold margin in this run.
+gives +5.8 ps. The 8.1 ps between the two readings was not traced. Run t27
+gives such paths hold margin (above).
 
-The egress registers stand 45.5 ps from the mean clock arrival at FF
-(sign-off's port skew limit is 56 ps), so the advance has little more room.
+The egress registers stand 45.5 ps from the mean clock arrival at FF in run
+t25 and 45.1 ps in run t27 (sign-off's port skew limit is 56 ps), so the
+advance has little more room.
 The chains' stages were not checked for where the legaliser put them beyond
 the layout picture, and the clock slew of trial t26b was not measured.
 

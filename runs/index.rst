@@ -572,3 +572,14 @@ this table give each run's cause and fix.
      - n/a
      - n/a
      - `The egress registers' own clock feed and a second hold pass <closure_t25.rst>`__
+   * - t27
+     - powassan_rl
+     - run t25 with the hold ECO's second pass keeping 10 ps more hold from the partitions' pins; ``make signoff``: SIGNOFF PASS at both levels (the partition p11); flat timing passes, own clock slew fails
+     - +8.0
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 33,396
+     - 4,477
+     - `The egress registers' own clock feed and a second hold pass <closure_t25.rst>`__

@@ -21,45 +21,46 @@ registers' own clock chains from group 4's gate (red, drawn larger).*
 
 ## Sign-off
 
-Run t25's `make signoff` ran at commit `602e201` with a clean working tree
+Run t27's `make signoff` ran at commit `47ea614` with a clean working tree
 and ends **SIGNOFF PASS at both levels**: the partition `rl_partition` (run
 p11) and the top `powassan_rl`, in function, shift and capture, with power
-and IR for the attack workload and the shift phase. Its top-level runs
-wrote their figures to `runs/signoff.csv` (`make signoff SIGNOFF_RECORD=1`).
-The top's setup holds +7.4 ps at SS and its hold +2.7 ps at FF. The egress
-FIFO inputs from `verdict_ready`, which kept release 1.0 (run t23) from
-signing off at -16.4 ps, now hold +19.6 ps, because the egress registers take
-their clock from chains of their own that come about 40 ps earlier at FF and
-keep their SS arrival (record `runs/closure_t25.rst`).
+and IR for the attack workload and the shift phase. Its level runs wrote
+their figures to `runs/signoff.csv` (`make signoff SIGNOFF_RECORD=1`). The
+top's setup holds +8.0 ps at SS and its hold +2.4 ps at FF. The egress FIFO
+inputs from `verdict_ready`, which kept release 1.0 (run t23) from signing
+off at -16.4 ps, hold +19.4 ps, because the egress registers take their
+clock from chains of their own that come about 40 ps earlier at FF and keep
+their SS arrival (run t25, the first to sign off, at commit `602e201`). Run
+t27 adds hold margin at the partitions' boundary in the hold ECO's second
+pass. The record is `runs/closure_t25.rst`.
 
-Two of the project's own checks still fail at the top. The clock slew
-check finds 80 clock pins over 60 ps at SS (worst 102.3 ps), and the flat
-timing of both levels misses hold at FF by 2.3 ps on a path from partition 2
-into the event ring, which sign-off on the partition's views passes with
-+5.8 ps. "Open items" below gives each with its cause. Release 1.0 (commit
-`a0daa39`, run t23) stays as it was released.
+Every own check passes at both levels except the top's clock slew check,
+which finds 74 clock pins over 60 ps at SS (worst 107.3 ps), so closure stays
+open in that one item. "Open items" below gives its cause and what was
+tried. Release 1.0 (commit `a0daa39`, run t23) stays as it was
+released.
 
 ## Targets and results
 
-Measured in run t25's `make signoff` (partition p11) unless named.
+Measured in run t27's `make signoff` (partition p11) unless named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +7.4 ps, both signed off in every mode | p11 at 8702de8, t25 at 602e201 |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +2.7 ps at FF, both signed off; the `verdict_ready` inputs +19.6 ps at FF (t23: -16.4 ps on 54) | p11, t25 |
-| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t25 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +8.0 ps, both signed off in every mode | p11 at 8702de8, t27 at 47ea614 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +2.4 ps at FF, both signed off; the `verdict_ready` inputs +19.4 ps at FF (t23: -16.4 ps on 54) | p11, t27 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t27 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | 15.5% of the block's 103,083 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t25 |
+| SLVT share | at most 25% of cells | 15.5% of the block's 103,092 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t27 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t25 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t25 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t25's `make signoff`) |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t25's `make signoff`) |
-| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.6 mW; shift slots 1.46% (the top's own) and 0.54% (the partitions') | t25 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top passes sign-off (47.9 ps at its register pins at TT), and the own check fails on 80 clock pins at SS (12 of them register pins, up to 63.7 ps) and 54 at FF, worst 102.3 ps (t23: 72 pins, 108.3 ps) | p11, t25 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t25 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,387 at the top after its ECOs, 103,083 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,834 more from the hold ECO's two passes (t23: 2,582) | p11, t25 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check) | p11, t25 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t27 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t27 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t27's `make signoff`) |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t27's `make signoff`) |
+| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.6 mW; shift slots 1.46% (the top's own) and 0.54% (the partitions') | t27 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top passes sign-off (49.0 ps at its register pins at TT), and the own check fails on 74 clock pins at SS (12 of them register pins, up to 64.7 ps) and 47 at FF, worst 107.3 ps (t25: 80 pins, 102.3 ps) | p11, t27 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t27 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,396 at the top after its ECOs, 103,092 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,843 more from the hold ECO's two passes (t23: 2,582) | p11, t27 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check); first in run t25 | p11, t27 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -93,7 +94,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS (`make rl_partition-abstract` writes its LEF and Liberty views) |
 | `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps, the egress clock chains' thresholds first) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, sign-off's timing and a second hold ECO pass for what the first one's routing moved, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`) |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay |
-| `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours |
+| `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours, and with `SIGNOFF_RECORD=1` the level runs write their figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
 | `make shift-sim`, `check-targets`, `flat-timing`, `clock-slew`, `shift-ir` | the project's own checks, by default on the scan databases (`3_3_scan`); `CHECK_DB=final` takes each level's final database (the top's hold ECO output); `shift-ir` reads the partition's shift sign-off run |
 | `make boundary-timing` | the partition's timing view against its routed netlist and sign-off parasitics at SS and FF (`boundary-timing-catches` shows it failing on the typical view) |
@@ -125,44 +126,34 @@ Each stands in `signoff/pending` with its figure. The records are in
 `top_backend.rst`, t10 to t14 in `closure.rst`, t15, t16 and p11 in
 `closure_t15.rst`, t17 to t19 in `closure_t17.rst`, t20 in
 `closure_t20.rst`, t21 in `closure_t21.rst`, t22, t23 and the trial t24a
-in `closure_t22.rst`, and t25 with the trials t26a and t26b in
+in `closure_t22.rst`, and t25, the trials t26a and t26b, and t27 in
 `closure_t25.rst`.
 
-- The top's own clock slew check (run t25): 80 of 9,754 clock pins over 60
-  ps at SS and 54 at FF, worst 102.3 ps at SS at `clkrep_17_1/A`. Most are
+- The top's own clock slew check (run t27): 74 of 9,754 clock pins over 60
+  ps at SS and 47 at FF, worst 107.3 ps at SS at `clkrep_17_1/A` (run t25:
+  80 pins, 102.3 ps; the routing of each hold ECO moves them). Most are
   buffer inputs at the far loads of trunk nets whose driver the clock ECO
   made stronger and on single-load nets of 82 to 96 um that the legaliser
   left; 12 are register clock pins of one RVT leaf (`clkleafm_93`, up to
-  63.7 ps). Sign-off's clock check, which reads the register pins at TT,
-  passes (47.9 ps). Tried: splitting slow leaf nets and stronger drivers
-  (runs t20 to t25), splitting wide trunk nets and repeating long single-load
+  64.7 ps). Sign-off's clock check, which reads the register pins at TT,
+  passes (49.0 ps). Tried: splitting slow leaf nets and stronger drivers
+  (runs t20 to t27), splitting wide trunk nets and repeating long single-load
   nets in the clock ECO (trial t26a: 7 pins over on its extraction, but
   setup -13.3 ps after the setup ECO), and the same repairs in a first pass
   of the clock ECO with the balance in a second (trial t26b: setup -41.9 ps
   after the setup ECO, the balance target 20 ps later at SS). Neither trial
   was taken.
-- Flat timing (run t25, both levels' final netlists with sign-off's
-  parasitics): every mode passes at SS and shift passes at FF, but function
-  and capture hold at FF miss by 2.3 ps from `u_partition2/event_rate[17]`
-  into `u_event_ring.hold_record[277]`, which sign-off's timing on the
-  partition's views gives +5.8 ps. The 8.1 ps between the two readings was
-  not traced. `make signoff` of run t25 ran the check at commit `602e201`,
-  whose function mode still timed paths that only the test modes have
-  (`scan_in` into scan inputs, -2.4 ps at FF, and the select registers into
-  the group gates' enables, -1.7 ps at SS); the check now takes them out,
-  as it already did for the reset bypass, and was run again on the same
-  databases with the result above.
 - Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
-  2,834 from the hold ECO's two passes (run t25; t23: 2,582), 2,829 of them
+  2,843 from the hold ECO's two passes (run t27; t23: 2,582), 2,838 of them
   in front of endpoints, where the paths that meet share them. The block
-  holds 103,083 cells against about 101,000 (run t25). The classes are in
+  holds 103,092 cells against about 101,000 (run t27). The classes are in
   the record of run t20 and `make hold-buffers`.
 - The egress registers' own clock chains rest on the clock ECO's estimate
   of new nets, which missed by 12 to 30 ps in run t25, and the setup ECO's
   threshold swaps can only slow a chain. A chain that extracts slower than
   its estimate would leave its `verdict_ready` inputs to data delay again.
-  The egress registers also stand 45.5 ps from the mean clock arrival at
-  FF against sign-off's port skew limit of 56 ps.
+  The egress registers also stand 45.1 ps from the mean clock arrival at
+  FF against sign-off's port skew limit of 56 ps (run t27).
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`. They stand as run, so that the runs' scripts
@@ -175,7 +166,7 @@ in `closure_t22.rst`, and t25 with the trials t26a and t26b in
   run t21 (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
   refuses: "holds no whole cycle", and again with runs t23 and t25. The
   top's slots are whole cycles of its 2 ns test clock and `signoff` judges
-  them (run t25: 1.46% and 0.54% of 1.9%).
+  them (run t27: 1.46% and 0.54% of 1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
   (run f1).
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
@@ -196,15 +187,16 @@ in `closure_t22.rst`, and t25 with the trials t26a and t26b in
   arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- Run t25's `make signoff` ran whole at commit `602e201` with a clean
+- Run t27's `make signoff` ran whole at commit `47ea614` with a clean
   working tree, on the build that earlier runs left (partition p11, top
   from run t20's route), not from an empty build folder: each stage reran
-  where its inputs' content had changed (the top's route timing, clock
-  ECO, setup ECO, both hold ECO passes and GDS), and the rest came from the
-  committed scripts stage by stage in earlier runs. Release 1.0's (run t23,
-  commit `a0daa39`) ran the same way. The views (`make views`) and the IR
-  maps (`make ir-maps`, in `runs/`) were built from run t25's databases and
-  sign-off runs.
+  where its inputs' content had changed (the top's hold ECO passes and
+  GDS; run t25's, at `602e201`, also the route timing, clock ECO and setup
+  ECO), and the rest came from the committed scripts stage by stage in
+  earlier runs. The first hold ECO pass of run t27 gave run t25's database
+  bit for bit. The views (`make views`) were built from run t27's databases
+  and sign-off runs, the layout picture and the IR maps in `runs/` from run
+  t25's.
 - `insert_buffer` appends a counter of its own to the name that the hold
   ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`); the
   names stay unique, and no script reads them back.
