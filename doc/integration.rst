@@ -106,7 +106,8 @@ In test mode the APB domain takes group 4's clock instead, through
      - 144.6
 
 The earliest ``clk`` registers in run t27 are the core reset's synchronizer
-at SS, which takes its clock 60 ps ahead of the others, and the egress
+at SS, which the clock ECO sets 60 ps ahead of the balance target (716.0 ps,
+64 ps before the mean), and the egress
 registers at FF, whose clock chains bring them about 40 ps ahead of the rest
 of group 4 there. The latest are lane counter registers on late leaves
 (``gen_counters[1]`` at SS, ``gen_counters[0].u_lane_counters.pass_seen`` at
@@ -504,7 +505,7 @@ view is therefore optimistic at the partition's boundary.
 At FF the routed partition gives, without and with OCV, a ``time_now[0]``
 setup margin of -57.3 and -45.6 ps, a ``desc_valid[0]`` hold margin of 77.5
 and 89.2 ps, 231.3 and 219.7 ps from ``clk`` to ``verdict_valid[0]`` at the
-earliest, and a ``clk`` insertion of 111.9 to 158.5 ps; every figure that
+earliest, and a ``clk`` insertion of 111.8 to 158.5 ps; every figure that
 ``make boundary-timing`` judges agrees between view and routed partition
 within 3 ps at both corners (in run t27's ``make signoff``, on run p11's
 views).

@@ -6,7 +6,8 @@ inputs from ``verdict_ready`` (-16.4 ps), with too little setup at SS on the
 same paths for the data delay that hold asks. Run t25 changes where the egress
 registers take their clock from, so that they stand early at FF and keep
 their SS arrival, and adds a second pass of the hold ECO. Its ``make signoff``
-ends SIGNOFF PASS at both levels. Runs t26a and t26b are trials on the
+gives SIGNOFF PASS at both levels; the make target itself ends in an error,
+since the project's own clock slew check fails. Runs t26a and t26b are trials on the
 project's own clock slew check, and run t27 keeps hold margin at the
 partitions' boundary for the flat timing of both levels. Figures are
 sign-off's unless marked.
@@ -166,7 +167,7 @@ it, to the last digit::
      - +2.7 ps at FF (function, shift and capture)
    * - ``verdict_ready`` hold at FF, worst
      - -16.4 ps
-     - SIGNOFF PASS_HOLD
+     - +19.6 ps (setup at SS +15.9 ps)
    * - hold ECO buffers
      - 2,582
      - 2,830 and 4 in the second pass
@@ -227,7 +228,7 @@ across each boundary. Run t27's ``make signoff`` ran at commit 47ea614 with
    * - hold, worst mode and corner
      - +2.7 ps at FF
      - +2.4 ps at FF
-   * - ``verdict_ready`` hold at FF, worst
+   * - ``verdict_ready`` hold at FF, worst (function mode)
      - +19.6 ps
      - +19.4 ps
    * - ``verdict_pass`` output hold at FF, function and shift
@@ -237,10 +238,10 @@ across each boundary. Run t27's ``make signoff`` ran at commit 47ea614 with
      - +5.8 ps
      - +11.0 ps
    * - flat timing, worst hold at FF (function and capture)
-     - -2.3 ps
+     - -2.3 ps (the check's rerun)
      - +0.6 ps
    * - flat timing, worst setup at SS (function)
-     - +7.4 ps
+     - +7.4 ps (the check's rerun)
      - +8.0 ps
    * - own clock slew check at SS
      - 80 pins over, worst 102.3 ps

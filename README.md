@@ -21,10 +21,12 @@ registers' own clock chains from group 4's gate (red, drawn larger).*
 
 ## Sign-off
 
-Run t27's `make signoff` ran at commit `47ea614` with a clean working tree
-and ends **SIGNOFF PASS at both levels**: the partition `rl_partition` (run
-p11) and the top `powassan_rl`, in function, shift and capture, with power
-and IR for the attack workload and the shift phase. Its level runs wrote
+In run t27's `make signoff`, at commit `47ea614` with a clean working tree,
+`signoff` gives **SIGNOFF PASS at both levels**: the partition
+`rl_partition` (run p11) and the top `powassan_rl`, in function, shift and
+capture, with power and IR for the attack workload and the shift phase. The
+make target itself ends in an error, because one of the project's own
+checks fails (below). Its level runs wrote
 their figures to `runs/signoff.csv` (`make signoff SIGNOFF_RECORD=1`). The
 top's setup holds +8.0 ps at SS and its hold +2.4 ps at FF. The egress FIFO
 inputs from `verdict_ready`, which kept release 1.0 (run t23) from signing
@@ -35,10 +37,11 @@ t27 adds hold margin at the partitions' boundary in the hold ECO's second
 pass. The record is `runs/closure_t25.rst`.
 
 Every own check passes at both levels except the top's clock slew check,
-which finds 74 clock pins over 60 ps at SS (worst 107.3 ps), so closure stays
-open in that one item. "Open items" below gives its cause and what was
-tried. Release 1.0 (commit `a0daa39`, run t23) stays as it was
-released.
+which finds 74 clock pins over 60 ps at SS (worst 107.3 ps). The project's
+bar for closure also asks every own check to pass, so by that bar **the block
+is not yet signed off**, although `signoff` passes at both levels. "Open items" below
+gives the check's cause and what was tried. Release 1.0 (commit `a0daa39`,
+run t23) stays as it was released.
 
 ## Targets and results
 
