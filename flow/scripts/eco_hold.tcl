@@ -60,6 +60,7 @@ set boundary_endpoints {}
 set hold {}
 set hold_corners {}
 set setup {}
+set setup_start {}
 set setup_test {}
 set tables [glob -nocomplain $signoff_run/timing/*/*/sta.tsv]
 if {[llength $tables] == 0} {
@@ -89,6 +90,7 @@ foreach table $tables {
     } elseif {$check eq "setup" && $corner eq "SS"} {
       if {![dict exists $setup $pin] || $slack < [dict get $setup $pin]} {
         dict set setup $pin $slack
+        dict set setup_start $pin [lindex $fields 6]
       }
       if {$mode ne "func" && (![dict exists $setup_test $pin] || $slack < [dict get $setup_test $pin])} {
         dict set setup_test $pin $slack
@@ -116,6 +118,95 @@ foreach corner {SS FF} {
     utl::error FLW 100 "no sign-off parasitics $spef"
   }
   read_spef -corner $corner $spef
+}
+
+# setup by threshold swaps (the last pass)
+# The clock slew ECO ahead of the last pass mends slow clock nets with local
+# repairs, and the clock ends below them move by a few ps (run t28: the event
+# ring's hold_valid[2] into the enable of clock gate _34805_ from +2.9 to
+# -5.7 ps at SS, as the gate's clock branch lost the far share of its
+# driver's loads and came earlier). Where ECO_SETUP_TARGET is given, every
+# endpoint under it (ps of setup at SS in sign-off's tables) takes SLVT cells
+# on sign-off's worst path to it (through its startpoint, in the flow's
+# timer), the slowest stage first, until the flow's timer has gained the
+# shortfall on that path or no stage is left. The gain is counted, not the
+# flow's slack, since the flow's constraints leave the test pins free and
+# time other paths as worst. A swap keeps the cell's footprint and pins, so
+# no net is routed again, and the hold repair below times the swapped cells.
+proc setup_path_stages {pin_name start} {
+  if {[string first / $start] >= 0} {
+    set ends [find_timing_paths -through [get_pins $start] -to [get_pins $pin_name] -path_delay max]
+  } else {
+    set ends [find_timing_paths -from [get_ports $start] -to [get_pins $pin_name] -path_delay max]
+  }
+  if {![llength $ends]} { return {} }
+  # The path end goes stale at the next query of the timer, so its slack
+  # and pins are read first.
+  set end [lindex $ends 0]
+  set slack [expr {[$end slack] * 1e12}]
+  set pins [lreverse [[$end path] pins]]
+  set stages {}
+  set previous ""
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set previous ""
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set previous $pin
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$previous ne "" && ![[$inst getMaster] isSequential]} {
+      set arrival_out [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set arrival_in [expr {max([get_property $previous arrival_max_rise], [get_property $previous arrival_max_fall])}]
+      lappend stages [list [expr {$arrival_out - $arrival_in}] [$inst getName]]
+    }
+    set previous ""
+  }
+  return [list $slack [lsort -real -decreasing -index 0 $stages]]
+}
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+  set setup_target $::env(ECO_SETUP_TARGET)
+  set setup_swaps 0
+  dict for {pin slack} $setup {
+    if {$slack >= $setup_target} continue
+    set start [dict get $setup_start $pin]
+    lassign [setup_path_stages $pin $start] first_slack
+    if {$first_slack eq ""} {
+      utl::warn FLW 144 "$pin: no path from $start in the flow's timer, no swaps"
+      continue
+    }
+    set need [expr {$setup_target - $slack}]
+    set swapped {}
+    set path_slack $first_slack
+    while {$path_slack - $first_slack < $need} {
+      lassign [setup_path_stages $pin $start] path_slack stages
+      if {$path_slack - $first_slack >= $need} break
+      set next ""
+      foreach stage $stages {
+        set inst [$block findInst [lindex $stage 1]]
+        set name [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} fast]} {
+          set master [[ord::get_db] findMaster $fast]
+          if {$master ne "NULL"} {
+            set next [list $inst $master]
+            break
+          }
+        }
+      }
+      if {$next eq ""} break
+      lassign $next inst master
+      lappend swapped "[$inst getName] [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      incr setup_swaps
+      lassign [setup_path_stages $pin $start] path_slack
+    }
+    utl::info FLW 142 [format "%s from %s: %.1f ps of setup in sign-off's tables, %.1f ps gained in the flow's timer by %d swaps: %s" \
+      $pin $start $slack [expr {$path_slack - $first_slack}] [llength $swapped] [join $swapped {; }]]
+  }
+  utl::info FLW 143 "$setup_swaps cells to SLVT on paths under $setup_target ps of setup"
 }
 
 # The global router follows every edit from here (eco_begin).
