@@ -258,22 +258,26 @@ powassan_rl-gds: rl_partition-gds
 # timing of 6_eco gives the clock slew ECO its parasitics: the clock nets
 # whose pins the project's own check would read slow take local repairs
 # that leave the balance as it is (flow/scripts/eco_slew.tcl, 6_slew). Sign-off's
-# timing of 6_slew gives a second pass of the hold ECO the endpoints still
-# under ECO_LAST_HOLD_TARGET ps (6_eco2, the top's final database).
+# timing of 6_slew gives a second pass of the hold ECO the endpoints under
+# ECO_HOLD_TARGET ps, whose clocks the slew repairs moved (6_hold2), and
+# sign-off's timing of that one gives a last pass the endpoints still under
+# ECO_LAST_HOLD_TARGET ps (6_eco2, the top's final database): the routing of
+# trial t28's second pass, at 3 ps, moved two scan hops by up to 5.3 ps.
 ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
 CLOCK_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.clock
 SETUP_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.setup
 HOLD_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.hold
 SLEW_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.slew
+HOLD2_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.hold2
 ECO_HOLD_TARGET ?= 8
 ECO_LAST_HOLD_TARGET ?= 3
-# The second pass also keeps hold from the partitions' pins ECO_BOUNDARY_MARGIN
-# ps above its target, for the flat timing of both levels (run t25: 8.1 ps
-# less hold there than sign-off's on the views).
+# The passes after the clock slew ECO also keep hold from the partitions'
+# pins ECO_BOUNDARY_MARGIN ps above their target, for the flat timing of both
+# levels (run t25: 8.1 ps less hold there than sign-off's on the views).
 ECO_BOUNDARY_MARGIN ?= 10
-# The second pass also brings the endpoints under ECO_LAST_SETUP_TARGET ps of
-# setup at SS back to it by threshold swaps on their worst paths, since the
-# clock slew ECO moves the ends below the nets it mends.
+# They also bring the endpoints under ECO_LAST_SETUP_TARGET ps of setup at SS
+# back to it by threshold swaps on their worst paths, since the clock slew
+# ECO moves the ends below the nets it mends.
 ECO_LAST_SETUP_TARGET ?= 8
 CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
 SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/corners.tcl
@@ -281,7 +285,7 @@ ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corne
 SLEW_ECO_INPUTS := $(SCRIPTS)/eco_slew.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/corners.tcl
 .PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-setup-eco \
   powassan_rl-setup-timing powassan_rl-eco powassan_rl-hold-timing powassan_rl-slew-eco powassan_rl-slew-timing \
-  powassan_rl-eco2
+  powassan_rl-hold2 powassan_rl-hold2-timing powassan_rl-eco2
 powassan_rl-route-timing: powassan_rl-final sram-views
 	@$(STAGE) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR).log \
 	  $(powassan_rl_DIR)/6_final.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
@@ -344,12 +348,28 @@ powassan_rl-slew-timing: powassan_rl-slew-eco
 	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_slew -j $(SIGNOFF_CORES) --only slack --out $(SLEW_TIMING_DIR); \
 	    cp $(SLEW_TIMING_DIR)/report.json $(SLEW_TIMING_DIR).json'
 
-powassan_rl-eco2: powassan_rl-slew-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_eco2.odb $(powassan_rl_DIR)/logs/6_eco2.log \
+powassan_rl-hold2: powassan_rl-slew-timing
+	@$(STAGE) $(powassan_rl_DIR)/6_hold2.odb $(powassan_rl_DIR)/logs/6_hold2.log \
 	  $(powassan_rl_DIR)/6_slew.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
 	  $(SLEW_TIMING_DIR).json $$(ls $(SLEW_TIMING_DIR)/timing/*/*/sta.tsv) \
 	  $(SLEW_TIMING_DIR)/parasitics/SS.spef $(SLEW_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_INPUT=6_slew ECO_OUTPUT=6_eco2 ECO_SIGNOFF=$(SLEW_TIMING_DIR) \
+	  env $(powassan_rl_ENV) ECO_INPUT=6_slew ECO_OUTPUT=6_hold2 ECO_SIGNOFF=$(SLEW_TIMING_DIR) \
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) \
+	  ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET) $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
+
+powassan_rl-hold2-timing: powassan_rl-hold2
+	@$(STAGE) $(HOLD2_TIMING_DIR).json $(HOLD2_TIMING_DIR).log \
+	  $(powassan_rl_DIR)/6_hold2.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
+	  $(powassan_rl_BLOCK_VIEWS) -- \
+	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_hold2 -j $(SIGNOFF_CORES) --only slack --out $(HOLD2_TIMING_DIR); \
+	    cp $(HOLD2_TIMING_DIR)/report.json $(HOLD2_TIMING_DIR).json'
+
+powassan_rl-eco2: powassan_rl-hold2-timing
+	@$(STAGE) $(powassan_rl_DIR)/6_eco2.odb $(powassan_rl_DIR)/logs/6_eco2.log \
+	  $(powassan_rl_DIR)/6_hold2.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
+	  $(HOLD2_TIMING_DIR).json $$(ls $(HOLD2_TIMING_DIR)/timing/*/*/sta.tsv) \
+	  $(HOLD2_TIMING_DIR)/parasitics/SS.spef $(HOLD2_TIMING_DIR)/parasitics/FF.spef -- \
+	  env $(powassan_rl_ENV) ECO_INPUT=6_hold2 ECO_OUTPUT=6_eco2 ECO_SIGNOFF=$(HOLD2_TIMING_DIR) \
 	  ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) \
 	  ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET) $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
 
