@@ -26,16 +26,17 @@
 #  - a net whose slow loads stand farther: they fall into groups of at most
 #    group_span, and each group takes a copy of the driver, fed from the
 #    driver's own input net and placed halfway to the group on such a path.
-# Pins count as slow above target (ps at SS), under the check's limit, since
-# the hold pass after this one routes again and moves some clock wires by a
-# few ps. Writes ECO_OUTPUT (6_slew) as .odb, .def and .v beside the input.
+# Pins count as slow above target (ps at SS), 12 ps under the check's limit,
+# since the hold passes after this one route again and move clock wires: on
+# trial t28, with target at 54 ps, one pass moved 9 clock pins by 5 to 7 ps
+# (a register's clock pin from 53.6 to 59.5 ps). Writes ECO_OUTPUT (6_slew) as .odb, .def and .v beside the input.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clock_network.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
 set input $::env(BUILD_DIR)/$::env(ECO_INPUT)
 set output $::env(BUILD_DIR)/$::env(ECO_OUTPUT)
 set signoff_run $::env(ECO_SIGNOFF)
-set target 54.0
+set target 48.0
 set near_reach 25.0
 set single_reach 50.0
 set group_span 24.0
