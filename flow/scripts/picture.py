@@ -5,9 +5,11 @@ colors = {
     "die": 0x000000, "macro": 0x808080, "lane0": 0x1f77b4, "lane1": 0xd62728, "profile": 0x2ca02c,
     "event_ring": 0x9467bd, "apb": 0x8c564b, "core_regs": 0xe377c2, "ingress": 0xff7f0e,
     "egress": 0x17becf, "counters": 0xbcbd22, "other": 0xb0b0b0, "egress_clock": 0xff0000,
+    "slew_repair": 0x000000,
 }
-# The egress registers' clock chains are drawn 2 um larger, to show at this scale.
-grown = {"egress_clock": 2.0}
+# The egress registers' clock chains and the clock slew ECO's buffers are
+# drawn larger, to show at this scale.
+grown = {"egress_clock": 2.0, "slew_repair": 3.0}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")

@@ -20,6 +20,8 @@ def kind(inst):
         return None
     if name.startswith("clkeco_fast_"):
         return "egress_clock"
+    if name.startswith("clkslew_"):
+        return "slew_repair"
     if name.lstrip("\\").startswith("gen_counters"):
         return "counters"
     for prefix in ("u_lane0", "u_lane1", "u_profile", "u_event_ring", "u_apb", "u_core_regs", "u_ingress", "u_egress"):
