@@ -583,3 +583,25 @@ this table give each run's cause and fix.
      - 33,396
      - 4,477
      - `The egress registers' own clock feed and a second hold pass <closure_t25.rst>`__
+   * - t28
+     - powassan_rl
+     - trial on run t27's first hold pass: clock slew ECO at 54 ps without a new balance (15 nets: root buffer beside the port, stronger near drivers, repeaters, driver copies); own clock slew passes at SS (58.6 ps); setup -5.7 at a gate enable, hold -19.5 at FF; one hold pass at 3 ps with threshold swaps: setup +1.0, hold -1.0 on two scan hops, clock slew 59.5 ps; not taken as is
+     - -5.7
+     - n/a
+     - -19.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `The clock slew ECO <closure_t28.rst>`__
+   * - t29
+     - powassan_rl
+     - clock slew ECO at 48 ps after the first hold pass (22 nets), hold ECO in three passes with threshold swaps for setup; ``make signoff``: SIGNOFF PASS at both levels (the partition p11) and every own check passes, the top's clock slew at 58.1 ps at SS
+     - +21.8
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 33,669
+     - 4,501
+     - `The clock slew ECO <closure_t28.rst>`__
