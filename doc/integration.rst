@@ -14,7 +14,7 @@ verdicts leave on the east edge. The APB port is on the north edge, and
 from a bump array of its own on M9. Its ports and registers are specified in
 "Powassan-RL interface", and its design in "Powassan-RL specification".
 
-Figures here come from partition run p11 and top run t27, the runs whose
+Figures here come from partition run p11 and top run t29, the runs whose
 databases the views were built from, unless a row names another run.
 ``make views`` writes the views and the tables behind these figures into
 ``build/views/`` from whatever databases are in ``build/``, so a later run's
@@ -23,12 +23,12 @@ figures are read from there.
 Outline and pins
 ----------------
 
-The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t27). It uses every
+The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t29). It uses every
 layer from M1 to M9, with signals up to M7 and its supply grid and bump pads on
 M8 and M9, so the chip has no routing over it. All signal pins sit on the
 edges, and ``powassan_rl.pins.csv`` gives each pin's layer and centre.
 
-.. list-table:: Pins of ``powassan_rl`` (runs t9 to t27, the same in the pin list of run t27)
+.. list-table:: Pins of ``powassan_rl`` (runs t9 to t29, the same in the pin list of run t29)
    :header-rows: 1
    :widths: 10 46 16 10 18
 
@@ -83,7 +83,7 @@ function mode. ``pclk`` clocks the APB domain and is asynchronous to ``clk``.
 In test mode the APB domain takes group 4's clock instead, through
 ``rl_clock_mux``.
 
-.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t27)
+.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t29)
    :header-rows: 1
 
    * - clock
@@ -94,24 +94,26 @@ In test mode the APB domain takes group 4's clock instead, through
      - FF, mean (ps)
    * - ``clk``
      - 1.12 ns
-     - 673.3 to 895.7
-     - 779.7
-     - 425.6 to 589.2
-     - 498.2
+     - 643.2 to 859.6
+     - 740.0
+     - 411.5 to 576.8
+     - 479.5
    * - ``pclk``
      - 10 ns
-     - 199.9 to 284.7
-     - 244.9
-     - 118.2 to 166.9
-     - 144.6
+     - 190.9 to 274.9
+     - 235.2
+     - 115.4 to 165.1
+     - 141.8
 
-The earliest ``clk`` registers in run t27 are the core reset's synchronizer
-at SS, which the clock ECO sets 60 ps ahead of the balance target (716.0 ps,
-64 ps before the mean), and the egress
-registers at FF, whose clock chains bring them about 40 ps ahead of the rest
-of group 4 there. The latest are lane counter registers on late leaves
-(``gen_counters[1]`` at SS, ``gen_counters[0].u_lane_counters.pass_seen`` at
-FF).
+The earliest ``clk`` registers in run t29 are the core reset's synchronizer
+at SS, which the clock ECO sets 60 ps ahead of the balance target (643.2
+ps, 96.8 ps before the mean), and the egress registers at FF, whose clock
+chains bring them about 40 ps ahead of the rest of group 4 there. The
+latest are the group select register of group 4 at SS and lane counter
+registers on late leaves at FF (``gen_counters[0].u_lane_counters.pass_seen``).
+From run t29 on, the clock slew ECO stands the root buffer beside the
+``clk`` port, and the mean insertion is 39.7 ps shorter at SS than in run
+t27 (18.7 ps at FF).
 Each partition's gate stands beside its partition's pin and group 4's at the
 centre of the top's registers, and each branch's insertion at SS and FF is
 tabulated in "Powassan-RL specification", section "Clocking".
@@ -126,7 +128,7 @@ Each budget counts from the mean clock arrival at the block's registers, the
 "mean" column above. The external delay is the chip's share of the cycle, and
 the rest belongs to the block. For example, a descriptor bit launched by a
 chip register must be at the west pin 504 ps after the launching edge reaches
-the block's registers, which at SS in run t27 is 779.7 + 504 = 1,283.7 ps
+the block's registers, which at SS in run t29 is 740.0 + 504 = 1,244.0 ps
 after that edge is at the ``clk`` pin. The budgets are those of
 "Powassan-RL interface", section "Port timing".
 
@@ -210,19 +212,19 @@ Supply and bumps
 
 The block has one supply, ``VDD`` at 0.70 V with ``VSS``. Its bump pads are
 16 um squares on a 50 um pitch, with VDD and VSS alternating in a
-checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, runs t9 to t27). The first pad
+checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, runs t9 to t29). The first pad
 centre is at (25, 25) um from the block's south-west corner. The pads are the
 ``area`` rows of ``powassan_rl.pins.csv``.
 
 The supply is sized at 1.25 times the attack workload, in which all eight
 lanes run at full rate with every packet violating. The block then draws
-75.6 mW (run t27, with each partition at 15.02 mW, its sign-off figure of
+75.7 mW (run t29, with each partition at 15.02 mW, its sign-off figure of
 run p10; run p11 draws 15.00 mW), so
-the sizing figure is 1.25 x 75.6 = 94.5 mW, or 135.0 mA at 0.70 V and
-about 7.5 mA per VDD bump. Of the 75.6 mW, 62.1 mW are the partitions and
-the event SRAMs, whose SRAM figures are fixed (see below), and 8.0 mW the
-top's clock. In the top's own shift slot the block draws 26.9 mW, and in
-the partitions' slot 42.1 mW (run t27).
+the sizing figure is 1.25 x 75.7 = 94.6 mW, or 135.2 mA at 0.70 V and
+about 7.5 mA per VDD bump. Of run t27's 75.6 mW, 62.1 mW were the partitions
+and the event SRAMs, whose SRAM figures are fixed (see below), and 8.0 mW
+the top's clock. In the top's own shift slot the block draws 27.0 mW, and in
+the partitions' slot 42.1 mW (run t29).
 
 The static drop may be 3% of the supply at 1.25 times the workload, which is
 2.4% at the workload itself. The drops of the two levels add from bump to
@@ -247,7 +249,7 @@ are outside it.
      - attack
      - 1.52% (VDD), 1.28% (VSS)
      - 1.9%
-     - t27
+     - t29
    * - partition
      - worst 2 ns shift slot, bounded at five times the shift phase's
        0.067% (``checks/shift_ir.py``, since ``signoff`` judges whole cycles
@@ -258,14 +260,14 @@ are outside it.
    * - top
      - its own group's 2 ns slot, a whole cycle of its test clock, judged by
        ``signoff``
-     - 1.46% (VDD), 1.12% (VSS)
+     - 1.47% (VDD), 1.09% (VSS)
      - 1.9%
-     - t27
+     - t29
    * - top
      - the partitions' 2 ns slot, judged by ``signoff``
      - 0.54% (VDD), 0.50% (VSS)
      - 1.9%
-     - t27
+     - t29
 
 Test interface
 --------------
@@ -296,7 +298,7 @@ in any 2 ns. In shift and capture ``clk`` is the 2.0 ns test clock.
      - 0
      - test clock 2.0 ns, all groups pulsed on every cycle
 
-.. list-table:: Scan groups (runs t9 to t27; the chain map of run t27 in the views)
+.. list-table:: Scan groups (runs t9 to t29; the chain map of run t29 in the views)
    :header-rows: 1
 
    * - group
@@ -401,7 +403,7 @@ Shift simulation
 levels with the staggered group clocks and checks each group's pulses fall in
 its own slot.
 
-.. list-table:: Shift simulation on the final netlists (run t27 with p11, as in run t9 with p6)
+.. list-table:: Shift simulation on the final netlists (run t29 with p11, as in run t9 with p6)
    :header-rows: 1
 
    * - case
@@ -478,7 +480,7 @@ Partition timing view
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
 over 3 ps or a missing path. In run p11 every judged figure agrees within
-3 ps at both corners (checked again in run t27's ``make signoff``). ``make boundary-timing-catches`` shows the check
+3 ps at both corners (checked again in run t29's ``make signoff``). ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
 The view is written without OCV. The top's derates scale its clock-to-output
@@ -507,16 +509,16 @@ setup margin of -57.3 and -45.6 ps, a ``desc_valid[0]`` hold margin of 77.5
 and 89.2 ps, 231.3 and 219.7 ps from ``clk`` to ``verdict_valid[0]`` at the
 earliest, and a ``clk`` insertion of 111.8 to 158.5 ps; every figure that
 ``make boundary-timing`` judges agrees between view and routed partition
-within 3 ps at both corners (in run t27's ``make signoff``, on run p11's
+within 3 ps at both corners (in run t29's ``make signoff``, on run p11's
 views).
 
 Flat timing with the partition netlists in the top covers these paths. It
 read 8.1 ps less hold at FF than sign-off on the views from partition 2
 into the event ring in run t25 (-2.3 against +5.8 ps), so the top's last
-hold ECO pass keeps 10 ps more hold on every path from a partition's pin.
-In run t27 the paths across every partition's boundary pass in every mode at
-both corners, with at least 6.4 ps of hold at FF (run t23: 0.5 ps; runs t13
-and t19 missed by up to 3.0 ps). Chip timing that must be
+hold ECO passes keep 10 ps more hold on every path from a partition's pin.
+In run t29 the paths across every partition's boundary pass in every mode at
+both corners, with at least 10.2 ps of hold at FF (run t27: 6.4 ps; run t23:
+0.5 ps; runs t13 and t19 missed by up to 3.0 ps). Chip timing that must be
 exact at the partitions' boundary uses ``rl_partition.v`` and its SPEF in
 place of the view.
 
@@ -533,32 +535,20 @@ SRAM, and the event ring's reads and writes.
 The SRAMs' power is fixed by the specification rather than taken from a
 model, at 1.5 mW a bank SRAM, 0.5 mW a profile SRAM and 1.0 mW an event SRAM
 in function mode, and 0.1 mW each in shift. These are 52.0 of the block's
-75.6 mW in run t27 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
+75.7 mW in run t29 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
 2 event SRAMs at 1.0 mW), so the power, the bump current and the IR drop
 above are estimates in the same measure.
 
 Known misses
 ------------
 
-Both levels sign off (partition run p11, top run t27, record "The egress
-registers' own clock feed and a second hold pass"). The egress registers
-take the clock about 40 ps ahead of the rest of group 4 at FF, and their
-``verdict_pass`` outputs hold 18.4 ps at FF in function mode and 3.8 ps in
-shift. The views and the chain map come from runs p11 and t27, and the IR
-maps in ``runs/`` from run t25, whose drop was the same to 0.01%. One of the
-project's own checks still misses at the top.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 40 12 12
-
-   * - item
-     - figure
-     - limit
-     - run
-   * - the project's own clock slew check
-     - 107.3 ps at SS on buffer inputs at the far loads of trunk nets and on
-       long single-load clock nets (74 pins, 12 of them register clock pins
-       of one leaf at up to 64.7 ps); sign-off's clock check passes (49.0 ps)
-     - 60 ps
-     - t27
+Both levels sign off (partition run p11, top run t29, record "The clock
+slew ECO"), and every one of the project's own checks passes, the top's clock
+slew at 58.1 ps at SS against 60 ps. The egress registers take the clock
+about 40 ps ahead of the rest of group 4 at FF, and their ``verdict_pass``
+outputs hold 22.7 ps at FF in function mode and 1.5 ps in shift, the top's
+smallest hold margin. The views and the chain map come from runs p11 and
+t29, and the IR maps in ``runs/`` from run t25, whose drop was the same to
+0.01%. No item of the top misses; the partition's shift-slot IR is judged by
+the project's own bound, since ``signoff`` judges whole cycles of the
+partition's 10 ns shift clock only.

@@ -1195,7 +1195,8 @@ partition's boundary passes in runs t21 and t23 (hold at least +2.6 and
 by 2.3 ps in flat timing at FF, where sign-off on the partition's views read
 +5.8 ps. From run t27 on, the top's last hold ECO pass keeps 10 ps more hold
 on every path from a partition's pin, and every boundary passes in flat
-timing (at least +6.4 ps of hold at FF).
+timing (at least +6.4 ps of hold at FF); from run t29 on both passes after
+the clock slew ECO keep it (at least +10.2 ps at FF in run t29).
 
 From run t15 on, the tree stage mends the builder's network before any
 repair: each leaf buffer moves to the centre of its registers, registers
@@ -1338,7 +1339,19 @@ gives each branch's insertion, in ps from the ``clk`` pin, the registers'
 mean with their least and greatest. The egress row is read on the top's
 sign-off database with the partitions' views.
 
-.. list-table:: Clock branches of the top and the partitions, final netlists (run t25 with p11)
+From run t29 on, a clock slew ECO after the first hold pass mends the clock
+nets whose pins sign-off's extraction of that pass puts over 48 ps at SS,
+against the 60 ps that the SDC sets on clock paths, without a new balance:
+the root buffer stands beside the ``clk`` port, the driver of slow near
+loads goes one size up on its own threshold, a net of one load longer than
+50 um takes a repeater, and far groups of a net's loads take copies of its
+driver halfway to them. The ends below a mended net move (in trial t28 the
+median 36 ps earlier at SS with the root buffer, and single branches from 33
+ps earlier to 25 ps later against it), and two more hold passes, with
+threshold swaps for setup, answer for the paths that this makes short
+(record "The clock slew ECO"). The table below is read after them.
+
+.. list-table:: Clock branches of the top and the partitions, final netlists (run t29 with p11)
    :header-rows: 1
 
    * - branch
@@ -1347,35 +1360,35 @@ sign-off database with the partitions' views.
      - gate clock pin, FF
      - registers, FF
    * - group 0 (``u_partition0``)
-     - 571.6
-     - 818.2 (774.3 to 847.9)
-     - 347.1
-     - 501.8 (480.7 to 528.0)
+     - 548.7
+     - 795.3 (751.4 to 825.0)
+     - 336.9
+     - 491.7 (470.5 to 517.8)
    * - group 1 (``u_partition1``)
-     - 580.7
-     - 824.1 (780.3 to 853.9)
-     - 347.1
-     - 499.7 (478.5 to 525.8)
+     - 558.3
+     - 801.8 (757.9 to 831.5)
+     - 337.5
+     - 490.1 (468.9 to 516.2)
    * - group 2 (``u_partition2``)
-     - 556.8
-     - 800.0 (756.1 to 829.7)
-     - 362.1
-     - 514.6 (493.4 to 540.7)
+     - 548.5
+     - 791.7 (747.9 to 821.5)
+     - 366.9
+     - 519.4 (498.2 to 545.5)
    * - group 3 (``u_partition3``)
-     - 571.2
-     - 817.2 (773.3 to 846.9)
-     - 376.5
-     - 530.8 (509.6 to 556.9)
+     - 563.0
+     - 809.0 (765.1 to 838.7)
+     - 381.5
+     - 535.8 (514.6 to 561.9)
    * - group 4 (top)
-     - 110.3
-     - 828.1 (758.1 to 896.5)
-     - 63.3
-     - 528.5 (480.3 to 586.8)
+     - 73.3
+     - 786.5 (726.6 to 855.1)
+     - 48.0
+     - 508.6 (465.0 to 576.8)
    * - of which the egress registers
-     - 110.3
-     - 804.0 (785.0 to 843.0)
-     - 63.3
-     - 485.7 (480.3 to 497.8)
+     - 73.3
+     - 767.9 (748.3 to 808.0)
+     - 48.0
+     - 470.6 (465.0 to 482.4)
 
 ``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
 clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival

@@ -10,60 +10,64 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level of run t25](runs/top_t25.png)
+![Top level of run t29](runs/top_t29.png)
 
-*Top level of run t25 after routing and the clock, setup and hold ECOs: the
+*Top level of run t29 after routing and the clock, setup, hold and clock slew ECOs: the
 four partitions (grey) above the spine, the event SRAMs' columns at its
 centre kept free of cells, the event ring (purple) and the lane counters
 (olive) round them, the descriptor registers in columns at the west edge
 (orange), the egress registers at the east edge (cyan), and the egress
-registers' own clock chains from group 4's gate (red, drawn larger).*
+registers' own clock chains from group 4's gate (red, drawn larger), and
+the clock slew ECO's buffers (black, drawn larger).*
 
 ## Sign-off
 
-In run t27's `make signoff`, at commit `47ea614` with a clean working tree,
-`signoff` gives **SIGNOFF PASS at both levels**: the partition
+In run t29's `make signoff` (started at commit `7e70c91`; its `signoff`
+runs went at `988bd7f`, which changed only the layout picture's scripts, no
+stage's input, with a clean working tree), `signoff` gives **SIGNOFF PASS at both levels**: the partition
 `rl_partition` (run p11) and the top `powassan_rl`, in function, shift and
 capture, with power and IR for the attack workload and the shift phase. The
-make target itself ends in an error, because one of the project's own
-checks fails (below). Its level runs wrote
-their figures to `runs/signoff.csv` (`make signoff SIGNOFF_RECORD=1`). The
-top's setup holds +8.0 ps at SS and its hold +2.4 ps at FF. The egress FIFO
-inputs from `verdict_ready`, which kept release 1.0 (run t23) from signing
-off at -16.4 ps, hold +19.4 ps, because the egress registers take their
-clock from chains of their own that come about 40 ps earlier at FF and keep
-their SS arrival (run t25, the first to sign off, at commit `602e201`). Run
-t27 adds hold margin at the partitions' boundary in the hold ECO's second
-pass. The record is `runs/closure_t25.rst`.
+make target also passes every one of the project's own checks (chains, shift
+simulation with the stagger timing, targets, clock slew at SS and FF at both
+levels, flat timing in every mode, the partition's shift-slot IR and its
+timing view at the boundary), and the four-state check passes in CI. By the
+project's bar **the block is signed off** at the specification's targets.
+The level runs wrote their figures to `runs/signoff.csv` (`make signoff
+SIGNOFF_RECORD=1`). The top's setup holds +21.8 ps at SS and its hold +1.5
+ps at FF.
 
-Every own check passes at both levels except the top's clock slew check,
-which finds 74 clock pins over 60 ps at SS (worst 107.3 ps). The project's
-bar for closure also asks every own check to pass, so by that bar **the block
-is not yet signed off**, although `signoff` passes at both levels. "Open items" below
-gives the check's cause and what was tried. Release 1.0 (commit `a0daa39`,
-run t23) stays as it was released.
+Run t29 adds a clock slew ECO after the first hold pass, which mends the
+clock nets that sign-off's extraction puts over 48 ps at SS with local
+repairs, and two more hold passes with threshold swaps for setup; run t27
+had signed off in `signoff` but failed the own clock slew check on 74 pins
+(worst 107.3 ps). The record is `runs/closure_t28.rst`. The egress FIFO
+inputs from `verdict_ready`, which kept release 1.0 (run t23) from signing
+off at -16.4 ps, hold +17.4 ps (run t25's egress clock chains, record
+`runs/closure_t25.rst`). One item stays open with a `tool:` reason (the
+partition's shift-slot IR, below). Release 1.0 (commit `a0daa39`, run t23)
+stays as it was released.
 
 ## Targets and results
 
-Measured in run t27's `make signoff` (partition p11) unless named.
+Measured in run t29's `make signoff` (partition p11) unless named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +8.0 ps, both signed off in every mode | p11 at 8702de8, t27 at 47ea614 |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +2.4 ps at FF, both signed off; the `verdict_ready` inputs +19.4 ps at FF (t23: -16.4 ps on 54) | p11, t27 |
-| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t27 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +21.8 ps, both signed off in every mode | p11 at 8702de8, t29 at 988bd7f |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +1.5 ps at FF, both signed off; the `verdict_ready` inputs +17.4 ps at FF (t23: -16.4 ps on 54) | p11, t29 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t29 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | 15.5% of the block's 103,092 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t27 |
+| SLVT share | at most 25% of cells | 15.5% of the block's 103,365 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t29 |
 | partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t27 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t27 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t27's `make signoff`) |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t27's `make signoff`) |
-| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.6 mW; shift slots 1.46% (the top's own) and 0.54% (the partitions') | t27 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top passes sign-off (49.0 ps at its register pins at TT), and the own check fails on 74 clock pins at SS (12 of them register pins, up to 64.7 ps) and 47 at FF, worst 107.3 ps (t25: 80 pins, 102.3 ps) | p11, t27 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t27 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,396 at the top after its ECOs, 103,092 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 2,843 more from the hold ECO's two passes (t23: 2,582) | p11, t27 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check); first in run t25 | p11, t27 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t29 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t29 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t29's `make signoff`) |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t29's `make signoff`) |
+| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.7 mW; shift slots 1.47% (the top's own, 27.0 mW) and 0.54% (the partitions', 42.1 mW) | t29 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top 58.1 ps at SS and 50.8 ps at FF by the own check on every clock pin (t27: 74 pins over, worst 107.3 ps), 42.0 ps in sign-off's check at its register pins at TT | p11, t29 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t29 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,669 at the top after its ECOs, 103,365 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 3,097 more from the hold ECO's three passes (t27: 2,843 from two) | p11, t29 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check), every own check passing; `signoff` first in run t25, the own checks first all in t29 | p11, t29 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -95,7 +99,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-place` | the partition from RTL to its routed abstract (clock tree, routing, fill and its LEF and Liberty views), then the top from RTL through detailed placement; it takes hours |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS (`make rl_partition-abstract` writes its LEF and Liberty views) |
-| `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps, the egress clock chains' thresholds first) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, sign-off's timing and a second hold ECO pass for what the first one's routing moved, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`) |
+| `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps, the egress clock chains' thresholds first) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, sign-off's timing and the clock slew ECO on its parasitics, then two more hold ECO passes (with threshold swaps for setup), each on sign-off's timing of the one before, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`, `eco_slew.tcl`) |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay |
 | `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours, and with `SIGNOFF_RECORD=1` the level runs write their figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
@@ -124,39 +128,43 @@ reruns only when the content of its inputs changes.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure. The records are in
+The item with a `tool:` reason stands in `signoff/pending` with its figure;
+the others are weaknesses and notes. The records are in
 `runs/`: runs t1 to t9 in `top_placement.rst`, `top_clock_tree.rst` and
 `top_backend.rst`, t10 to t14 in `closure.rst`, t15, t16 and p11 in
 `closure_t15.rst`, t17 to t19 in `closure_t17.rst`, t20 in
 `closure_t20.rst`, t21 in `closure_t21.rst`, t22, t23 and the trial t24a
-in `closure_t22.rst`, and t25, the trials t26a and t26b, and t27 in
-`closure_t25.rst`.
+in `closure_t22.rst`, t25, the trials t26a and t26b, and t27 in
+`closure_t25.rst`, and the trial t28 and t29 in `closure_t28.rst`.
 
-- The top's own clock slew check (run t27): 74 of 9,754 clock pins over 60
-  ps at SS and 47 at FF, worst 107.3 ps at SS at `clkrep_17_1/A` (run t25:
-  80 pins, 102.3 ps; the routing of each hold ECO moves them). Most are
-  buffer inputs at the far loads of trunk nets whose driver the clock ECO
-  made stronger and on single-load nets of 82 to 96 um that the legaliser
-  left; 12 are register clock pins of one RVT leaf (`clkleafm_93`, up to
-  64.7 ps). Sign-off's clock check, which reads the register pins at TT,
-  passes (49.0 ps). Tried: splitting slow leaf nets and stronger drivers
-  (runs t20 to t27), splitting wide trunk nets and repeating long single-load
-  nets in the clock ECO (trial t26a: 7 pins over on its extraction, but
-  setup -13.3 ps after the setup ECO), and the same repairs in a first pass
-  of the clock ECO with the balance in a second (trial t26b: setup -41.9 ps
-  after the setup ECO, the balance target 20 ps later at SS). Neither trial
-  was taken.
+- The top's own clock slew passes with 1.9 ps to spare at SS (58.1 ps at
+  `clkeco_straight_91/A`, run t29). The clock slew ECO decides its repairs
+  on sign-off's extraction of the first hold pass and does not measure its
+  own result: its copies of trunk drivers, halfway to their far loads, left
+  13 pins between 48 and 56.2 ps, and each hold pass's routing moves clock
+  pins by up to 7 ps (trial t28). A change that reroutes near those nets can
+  take them over the limit again. The two trials before it (t26a, t26b)
+  repaired inside the clock ECO and lost setup to its balance.
+- The clock slew ECO does not balance again: the ends below a mended net
+  moved from 33 ps earlier to 25 ps later than the median at SS in trial
+  t28, and the hold passes and their threshold swaps answered for the paths
+  that this made short. The swaps count their gain in the flow's timer, whose
+  constraints leave the test pins free (37 to 48 ps for the 3 to 14 ps
+  asked); sign-off's figures after them are the only check of that gain.
+- The top's worst hold is the `verdict_pass` outputs in shift at FF, +1.5
+  ps (run t27: +3.8 ps); its cause in the clock's changes was not traced.
 - Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
-  2,843 from the hold ECO's two passes (run t27; t23: 2,582), 2,838 of them
-  in front of endpoints, where the paths that meet share them. The block
-  holds 103,092 cells against about 101,000 (run t27). The classes are in
-  the record of run t20 and `make hold-buffers`.
+  3,097 from the hold ECO's three passes (run t29: 2,830, 266 after the
+  clock slew ECO and 1; run t27: 2,843 from two), nearly all in front of
+  endpoints, where the paths that meet share them. The block holds 103,365
+  cells against about 101,000 (run t29). The classes are in the record of
+  run t20 and `make hold-buffers`.
 - The egress registers' own clock chains rest on the clock ECO's estimate
   of new nets, which missed by 12 to 30 ps in run t25, and the setup ECO's
   threshold swaps can only slow a chain. A chain that extracts slower than
   its estimate would leave its `verdict_ready` inputs to data delay again.
-  The egress registers also stand 45.1 ps from the mean clock arrival at
-  FF against sign-off's port skew limit of 56 ps (run t27).
+  Sign-off's port skew is 41.3 ps against its limit of 56 ps (run t29; run
+  t27: 45.1 ps).
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`. They stand as run, so that the runs' scripts
@@ -169,7 +177,7 @@ in `closure_t22.rst`, and t25, the trials t26a and t26b, and t27 in
   run t21 (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
   refuses: "holds no whole cycle", and again with runs t23 and t25. The
   top's slots are whole cycles of its 2 ns test clock and `signoff` judges
-  them (run t27: 1.46% and 0.54% of 1.9%).
+  them (run t29: 1.47% and 0.54% of 1.9%).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
   (run f1).
   The testbench run `stagger` catches group gate 3's enable stuck at 1 and
@@ -190,16 +198,16 @@ in `closure_t22.rst`, and t25, the trials t26a and t26b, and t27 in
   arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- Run t27's `make signoff` ran whole at commit `47ea614` with a clean
-  working tree, on the build that earlier runs left (partition p11, top
-  from run t20's route), not from an empty build folder: each stage reran
-  where its inputs' content had changed (the top's hold ECO passes and
-  GDS; run t25's, at `602e201`, also the route timing, clock ECO and setup
-  ECO), and the rest came from the committed scripts stage by stage in
-  earlier runs. The first hold ECO pass of run t27 gave run t25's database
-  bit for bit. The views (`make views`) were built from run t27's databases
-  and sign-off runs, the layout picture and the IR maps in `runs/` from run
-  t25's.
+- Run t29's `make signoff` ran on the build that earlier runs left
+  (partition p11, top from run t20's route), not from an empty build
+  folder: each stage reran where its inputs' content had changed (from the
+  first hold ECO pass on, which gave run t27's database bit for bit), and
+  the rest came from the committed scripts stage by stage in earlier runs.
+  Two earlier starts of the same run were stopped at the hold passes when
+  the stage order and the clock slew ECO's threshold changed (record
+  "The clock slew ECO"). The views (`make views`) and the layout picture
+  are from run t29's databases and sign-off runs; the IR maps in `runs/`
+  are run t25's.
 - `insert_buffer` appends a counter of its own to the name that the hold
   ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`); the
   names stay unique, and no script reads them back.
