@@ -198,7 +198,7 @@ rl_partition_GRT_INPUTS :=
 powassan_rl_GRT_SCRIPT := $(SCRIPTS)/global_route_top.tcl
 powassan_rl_GRT_INPUTS := $(SCRIPTS)/global_route_top.tcl
 # Each level's final database: the partition's is the filled and extracted
-# route, the top's that of the second hold ECO pass (flow/scripts/eco_hold.tcl).
+# route, the top's that of the last hold ECO pass (flow/scripts/eco_hold.tcl).
 rl_partition_FINAL := 6_final
 rl_partition_LAST := final
 powassan_rl_FINAL := 6_eco2

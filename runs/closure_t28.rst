@@ -123,10 +123,13 @@ to the two passes above.
 Run t29
 -------
 
-Run t29 is ``make signoff`` at commit 988bd7f with a clean working tree and
+Run t29's stages ran from commit 7e70c91 in ``make signoff`` with
 ``SIGNOFF_RECORD=1``, on the build of run t27: the stages from the first
 hold pass on ran again where their inputs had changed, and the first pass
-gave run t27's database bit for bit. The clock slew ECO at 48 ps::
+gave run t27's database bit for bit. Sign-off and the own checks of that
+run went at commit 988bd7f, which changed only the layout picture's
+scripts, and ``make signoff`` ran whole again at be0f55a with a clean
+working tree, every stage up to date, with the same figures and verdicts. The clock slew ECO at 48 ps::
 
    [INFO FLW-0132] 115 clock pins over 48.0 ps at SS before the repairs, worst 100.1 ps
    [INFO FLW-0140] 22 slow clock nets mended: 22 new buffers, 3 cells moved or resized

@@ -22,9 +22,8 @@ the clock slew ECO's buffers (black, drawn larger).*
 
 ## Sign-off
 
-In run t29's `make signoff` (started at commit `7e70c91`; its `signoff`
-runs went at `988bd7f`, which changed only the layout picture's scripts, no
-stage's input, with a clean working tree), `signoff` gives **SIGNOFF PASS at both levels**: the partition
+In run t29's `make signoff` at commit `be0f55a` with a clean working tree,
+`signoff` gives **SIGNOFF PASS at both levels**: the partition
 `rl_partition` (run p11) and the top `powassan_rl`, in function, shift and
 capture, with power and IR for the attack workload and the shift phase. The
 make target also passes every one of the project's own checks (chains, shift
@@ -53,7 +52,7 @@ Measured in run t29's `make signoff` (partition p11) unless named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +21.8 ps, both signed off in every mode | p11 at 8702de8, t29 at 988bd7f |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +21.8 ps, both signed off in every mode | p11 at 8702de8, t29 at be0f55a |
 | hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +1.5 ps at FF, both signed off; the `verdict_ready` inputs +17.4 ps at FF (t23: -16.4 ps on 54) | p11, t29 |
 | throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t29 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
@@ -198,14 +197,16 @@ in `closure_t22.rst`, t25, the trials t26a and t26b, and t27 in
   arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- Run t29's `make signoff` ran on the build that earlier runs left
-  (partition p11, top from run t20's route), not from an empty build
-  folder: each stage reran where its inputs' content had changed (from the
-  first hold ECO pass on, which gave run t27's database bit for bit), and
-  the rest came from the committed scripts stage by stage in earlier runs.
-  Two earlier starts of the same run were stopped at the hold passes when
-  the stage order and the clock slew ECO's threshold changed (record
-  "The clock slew ECO"). The views (`make views`) and the layout picture
+- Run t29's stages ran on the build that earlier runs left (partition p11,
+  top from run t20's route), not from an empty build folder: each stage
+  reran where its inputs' content had changed (from the first hold ECO pass
+  on, which gave run t27's database bit for bit), and the rest came from the
+  committed scripts stage by stage in earlier runs. Two earlier starts were
+  stopped at the hold passes when the stage order and the clock slew ECO's
+  threshold changed, and the start that built the databases went at commit
+  `7e70c91`. `make signoff` then ran whole again at `be0f55a` with a clean
+  working tree: every stage was up to date, and sign-off and the own checks
+  gave the same figures and verdicts (record "The clock slew ECO"). The views (`make views`) and the layout picture
   are from run t29's databases and sign-off runs; the IR maps in `runs/`
   are run t25's.
 - `insert_buffer` appends a counter of its own to the name that the hold
