@@ -172,7 +172,7 @@ in `closure_t22.rst`, t25, the trials t26a and t26b, and t27 in
   (`flow/scripts/eco_slew.tcl`, run t29) repeats the clock ECO's placement
   of its new cells alone and `split_slow_clock_nets`' halving of load groups,
   and the stage recipes of the hold passes in `flow/flow.mk` repeat one
-  shape (`make` duplicates report). A shared procedure would change the
+  shape. A shared procedure would change the
   clock ECO's inputs and rerun every stage after it, so they stand as run.
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
   the mode's clock, and the partition's group clock in shift pulses every 10
