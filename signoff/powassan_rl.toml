@@ -12,6 +12,6 @@ report = "build/signoff/rl_partition/report.json"
 [power]
 workload = "test=attack"
 macro_mw.fakeregfile_128x64 = 1.0
-# Each partition at its own sign-off run's power (run p10, attack workload); its timing view
-# carries no power.
-macro_mw.rl_partition = 15.02
+# Each partition at its own sign-off run's power (run p11, attack workload: 14.998 mW); its
+# timing view carries no power.
+macro_mw.rl_partition = 15.00
