@@ -23,12 +23,12 @@ figures are read from there.
 Outline and pins
 ----------------
 
-The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t29). It uses every
+The block is 596.7 x 164.16 um (97,954 um\ :sup:`2`). It uses every
 layer from M1 to M9, with signals up to M7 and its supply grid and bump pads on
 M8 and M9, so the chip has no routing over it. All signal pins sit on the
 edges, and ``powassan_rl.pins.csv`` gives each pin's layer and centre.
 
-.. list-table:: Pins of ``powassan_rl`` (runs t9 to t29, the same in the pin list of run t29)
+.. list-table:: Pins of ``powassan_rl`` (the pin list of run t29)
    :header-rows: 1
    :widths: 10 46 16 10 18
 
@@ -69,7 +69,7 @@ The west and east pins face the spine, which is the block's south 48 um. The
 APB pins gather at the centre of the north edge, where they reach the spine
 through the channel between partitions 1 and 2.
 
-The partition is 142.02 x 113.94 um (runs p6 to p11), with all 303 signal pins on M5
+The partition is 142.02 x 113.94 um, with all 303 signal pins on M5
 along its south edge and its supply on M6 straps. Its LEF abstract obstructs
 M1 to M6 whole.
 
@@ -105,15 +105,12 @@ In test mode the APB domain takes group 4's clock instead, through
      - 115.4 to 165.1
      - 141.8
 
-The earliest ``clk`` registers in run t29 are the core reset's synchronizer
+The earliest ``clk`` registers are the core reset's synchronizer
 at SS, which the clock ECO sets 60 ps ahead of the balance target (643.2
 ps, 96.8 ps before the mean), and the egress registers at FF, whose clock
 chains bring them about 40 ps ahead of the rest of group 4 there. The
 latest are the group select register of group 4 at SS and lane counter
 registers on late leaves at FF (``gen_counters[0].u_lane_counters.pass_seen``).
-From run t29 on, the clock slew ECO stands the root buffer beside the
-``clk`` port, and the mean insertion is 39.7 ps shorter at SS than in run
-t27 (18.7 ps at FF).
 Each partition's gate stands beside its partition's pin and group 4's at the
 centre of the top's registers, and each branch's insertion at SS and FF is
 tabulated in "Powassan-RL specification", section "Clocking".
@@ -212,7 +209,7 @@ Supply and bumps
 
 The block has one supply, ``VDD`` at 0.70 V with ``VSS``. Its bump pads are
 16 um squares on a 50 um pitch, with VDD and VSS alternating in a
-checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS, runs t9 to t29). The first pad
+checkerboard, 12 columns by 3 rows (18 VDD and 18 VSS). The first pad
 centre is at (25, 25) um from the block's south-west corner. The pads are the
 ``area`` rows of ``powassan_rl.pins.csv``.
 
@@ -298,7 +295,7 @@ in any 2 ns. In shift and capture ``clk`` is the 2.0 ns test clock.
      - 0
      - test clock 2.0 ns, all groups pulsed on every cycle
 
-.. list-table:: Scan groups (runs t9 to t29; the chain map of run t29 in the views)
+.. list-table:: Scan groups (the chain map of run t29 in the views)
    :header-rows: 1
 
    * - group
@@ -403,7 +400,7 @@ Shift simulation
 levels with the staggered group clocks and checks each group's pulses fall in
 its own slot.
 
-.. list-table:: Shift simulation on the final netlists (run t29 with p11, as in run t9 with p6)
+.. list-table:: Shift simulation on the final netlists (run t29 with p11)
    :header-rows: 1
 
    * - case
@@ -513,12 +510,11 @@ within 3 ps at both corners (in run t29's ``make signoff``, on run p11's
 views).
 
 Flat timing with the partition netlists in the top covers these paths. It
-read 8.1 ps less hold at FF than sign-off on the views from partition 2
-into the event ring in run t25 (-2.3 against +5.8 ps), so the top's last
-hold ECO passes keep 10 ps more hold on every path from a partition's pin.
-In run t29 the paths across every partition's boundary pass in every mode at
-both corners, with at least 10.2 ps of hold at FF (run t27: 6.4 ps; run t23:
-0.5 ps; runs t13 and t19 missed by up to 3.0 ps). Chip timing that must be
+has read up to 8.1 ps less hold at FF than sign-off on the views across a
+partition's boundary, so the top's hold ECO passes after the clock slew ECO
+keep 10 ps more hold on every path from a partition's pin. In run t29 the
+paths across every partition's boundary pass in every mode at both corners,
+with at least 10.2 ps of hold at FF. Chip timing that must be
 exact at the partitions' boundary uses ``rl_partition.v`` and its SPEF in
 place of the view.
 

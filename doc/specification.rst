@@ -1067,7 +1067,7 @@ pins are its M6 straps.
 Top
 ~~~
 
-The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`, runs t9 to t23). The four partitions,
+The top is 596.7 x 164.16 um (97,954 um\ :sup:`2`). The four partitions,
 142.02 x 113.94 um each, stand in a row at the north with channels of at most
 10 um, which takes 4 x 142.02 + 3 x 8.75 = 594.3 um of the width. Their origins sit on a 0.432 um grid, a multiple of both the site
 width and the M5 track pitch, so that the partitions' M5 pins fall on the
@@ -1085,8 +1085,8 @@ edges facing each other across the ring's merge and the APB read side. They
 block M1 to M4 over 33.6 um of the spine's height, so the traffic between the
 spine's west and east halves crosses them on M6, or on M2 and M4 in the bands
 above and below them. The columns over each SRAM's width carry no cells, which
-keeps those bands' tracks for that traffic (runs t15 and t16, "Top clock
-network, test-mode hold and shift slots").
+keeps those bands' tracks for that traffic (record "Top clock network,
+test-mode hold and shift slots").
 
 The top adds M7 straps to the partitions' grid, leaving most M7 tracks to
 signals, and M8 and M9 straps under a bump array of 50 um pitch. The bumps
@@ -1121,235 +1121,127 @@ the specification fixes.
 Clocking
 ~~~~~~~~
 
-``clk`` enters on the south edge at the centre of the die, and the tree
-builder runs a trunk from the pin to the five group clock gates. The gates of
-the partitions' groups (``u_group_gate0`` to ``u_group_gate3``) stand right
-below the ``clk`` pin of their partition and drive only a short stub into it.
-Group 4's gate stands at the centre of the top's own registers and drives the
-top's tree. The wrapper's ICGx1 is too weak for these loads, so the flow
-swaps the partitions' gates to the kit's ICGx4 and group 4's gate, which
-drives the root of a tree of over 800 clock pins, to ICGx8DC. Every gate has a
-tie cell of its own beside it for its test enable. The trunk is balanced so that the
-partitions' registers, which each partition's timing view places one
-insertion delay after its ``clk`` pin, and the top's registers take the clock
-edge together at both corners.
+``clk`` enters on the south edge at the centre of the die. Its first buffer
+(BUFx12, SLVT) stands beside the port and feeds two branches. Group 4's gate
+stands at the centre of the top's own registers, about 55 um away, and takes
+the clock straight from that buffer through repeaters. The trunk that the
+tree builder runs from the same buffer leads to the four partitions' gates
+(``u_group_gate0`` to ``u_group_gate3``), each of which stands right below
+the ``clk`` pin of its partition and drives only a short stub into it. The
+wrapper's ICGx1 is too weak for these loads, so the flow swaps the
+partitions' gates to the kit's ICGx4 and group 4's gate, which drives the
+root of a tree of over 800 clock pins, to ICGx8DC. Every gate has a tie cell
+of its own beside it for its test enable.
+
+Every clock end is brought to one arrival. An end is a leaf buffer of group
+4, at the mean arrival of its registers, or a partition's ``clk`` pin plus
+the insertion delay that the partition's timing view gives (about 240 ps at
+SS). Group 4's tree is the deepest of the five, so BUFx4 delay buffers on
+the trunk bring the partitions' gates level with it, put as high in the
+trunk as the ends below allow. The trunk therefore reaches the partitions'
+gates about 480 ps after group 4's gate at SS and about 300 ps after it at
+FF, and every branch's registers take the edge at about 790 ps at SS and
+500 ps at FF.
+
+Group 4's tree is built in these steps at the tree stage:
+
+#. The builder makes the register tree below group 4's gate from SLVT
+   BUFx4, BUFx8 and BUFx12 in clusters of 12 registers, with the wires
+   estimated at the platform's clock figures and routed on M4 and above.
+#. The top's 97 functional clock gates in group 4 (ICGx2) stand beside the
+   roots of their own subtrees and take the clock from the register tree.
+#. Each leaf buffer moves to the centre of its registers, and registers
+   farther than 55 um from their leaf buffer take a copy of it.
+#. Every clock net whose buffers, gates or blocks stand farther than 50 um
+   from its driver gets repeaters, the same number to each load, so that the
+   branches stay level.
+#. Registers on a net that also drives buffers, gates or partitions move to
+   a leaf buffer of their own, so that the balance counts them.
+#. The ends are balanced to one target, late subtrees move to an earlier
+   net, and two more rounds bring the ends back to the target.
+#. The five select registers move to the trunk net of the gate whose clock
+   arrives last (below), the event SRAMs' clock pins join the register tree
+   at their registers' arrival, and the APB clock multiplexer's test input
+   joins it at the arrival that brings the APB registers level with the
+   core's.
+
+The tree stage balances on the placement's estimate of the wires, and the
+routed top is balanced again on sign-off's own extraction by the clock ECO.
+The ECO stages of the top each start from sign-off's extraction or endpoint
+tables of the database before them:
+
+.. list-table:: ECO stages of the top
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - stage
+     - database
+     - what it decides
+   * - clock ECO
+     - ``6_clk``
+     - Splits clock nets whose loads see more than 50 ps at SS, moves
+       registers off mixed nets and balances the ends again on the
+       extracted wires. Subtrees whose every register stands late at FF get
+       straight feeds, with RVT delay ahead of them to keep their SS
+       arrival. The egress FIFO registers' subtrees hang on two chains of
+       their own from group 4's gate (RVT BUFx2 and SLVT BUFx4), which
+       keep their SS arrival and bring them 35 ps earlier at FF. The core
+       reset's synchronizer takes its clock 60 ps ahead of the target.
+   * - setup ECO
+     - ``6_setup``
+     - Repairs setup by cell sizing and threshold swaps alone, 10 ps above
+       zero, so every net keeps its pins. It sets the egress chains'
+       thresholds so that the ``verdict_ready`` inputs have 10 ps of setup
+       at SS while the paths into the chains' registers keep 15 ps of hold
+       at FF.
+   * - hold ECO, first pass
+     - ``6_eco``
+     - Puts chains of delay buffers (RVT BUFx2, or SLVT BUFx4 where the
+       RVT ones don't fit) on the shortest path of every endpoint under 8
+       ps of hold in any mode and corner, at the input pins where setup at
+       SS leaves room, and splits data nets whose loads see more than 230
+       ps of slew at SS.
+   * - clock slew ECO
+     - ``6_slew``
+     - Mends each clock net with a pin over 48 ps at SS without a new
+       balance: the root buffer beside the port, the driver one size up
+       where the slow loads are near, repeaters on a net of one load longer
+       than 50 um, and copies of the driver halfway to far groups of loads.
+   * - hold ECO, second pass
+     - ``6_hold2``
+     - As the first pass, for the endpoints that the slew repairs moved,
+       with 10 ps more hold on every path from a partition's pin for the
+       flat timing of both levels. Endpoints under 8 ps of setup at SS
+       first take SLVT cells on their worst path.
+   * - hold ECO, last pass
+     - ``6_eco2``
+     - As the second pass at 3 ps of hold, for the paths that the second
+       pass's routing moved. Its database is the top's final one.
 
 The five select registers stand together beside the gate whose clock arrives
 last and take their clock from that gate's trunk net. Register ``k`` drives
 gate ``k``'s enable, which the gate's latch takes while its clock is low, so
-no register may launch before its gate's clock edge. The trunk brings group
-4's gate about 450 ps ahead of the partitions' gates at SS and 300 ps at FF
-(run t23), because the top's tree
-below it is deeper than a partition's, and a register beside each gate would
-have put that difference into the rotation from register 4 to register 0.
-With all five on one net the rotation has no skew, and every enable launches
-at or after its gate's clock edge and reaches it within the cycle.
+no register may launch before its gate's clock edge. A register beside each
+gate would have put the 480 ps between group 4's gate and the partitions'
+gates into the rotation from register 4 to register 0. With all five on one
+net the rotation has no skew, and every enable launches at or after its
+gate's clock edge and reaches it within the cycle.
 
-The balance is judged on the final netlists of both levels with their
+The egress registers stand about 40 ps ahead of the rest of group 4 at FF by
+design. The ``verdict_ready`` inputs' budget counts from the mean clock
+arrival, so their hold at FF and setup at SS share one window, and every ps
+by which their capture registers stand late at FF narrows it. The port skew
+limit of 56 ps still holds.
+
+The balance is judged on the final netlists of both levels with sign-off's
 parasitics, by the flat timing check at the slow and the fast corner. It
-prints each branch's insertion delay, and its hold and setup slacks across
-each partition's boundary are the figures that decide. The table gives the
-arrivals of run t13 in function mode, in ps from the ``clk`` pin, on the
-final netlists with sign-off's parasitics.
-
-.. list-table:: Clock branches of the top (run t13)
-   :header-rows: 1
-
-   * - branch
-     - gate clock pin, SS
-     - registers, SS (mean, min to max)
-     - gate clock pin, FF
-     - registers, FF (mean, min to max)
-   * - group 0 (``u_partition0``)
-     - 363.0
-     - 619.7 (586.2 to 641.6)
-     - 245.9
-     - 406.7 (392.3 to 427.1)
-   * - group 1 (``u_partition1``)
-     - 362.5
-     - 606.4 (572.9 to 628.3)
-     - 230.5
-     - 383.2 (368.8 to 403.6)
-   * - group 2 (``u_partition2``)
-     - 391.6
-     - 636.1 (602.6 to 658.1)
-     - 248.2
-     - 401.2 (386.8 to 421.6)
-   * - group 3 (``u_partition3``)
-     - 359.9
-     - 614.8 (581.3 to 636.8)
-     - 240.0
-     - 399.9 (385.5 to 420.3)
-   * - group 4 (top, core clock)
-     - 145.8
-     - 665.5 (579.7 to 750.1)
-     - 93.3
-     - 446.7 (377.0 to 502.1)
-
-In run t13 the branches met within 60 ps at SS but drifted apart at FF,
-where the top's registers took the edge 40 to 60 ps after the partitions', since the top's
-deeper tree has more wire in it. Hold from partitions 1 and 2 into the top
-then missed by 0.3 and 3.0 ps in flat timing at FF in run t13; every
-partition's boundary passes in runs t21 and t23 (hold at least +2.6 and
-+0.5 ps at FF). In run t25, hold from partition 2 into the event ring missed
-by 2.3 ps in flat timing at FF, where sign-off on the partition's views read
-+5.8 ps. From run t27 on, the top's last hold ECO pass keeps 10 ps more hold
-on every path from a partition's pin, and every boundary passes in flat
-timing (at least +6.4 ps of hold at FF); from run t29 on both passes after
-the clock slew ECO keep it (at least +10.2 ps at FF in run t29).
-
-From run t15 on, the tree stage mends the builder's network before any
-repair: each leaf buffer moves to the centre of its registers, registers
-beyond 55 um of their leaf buffer take a copy of it, every clock net whose
-buffers, gates or blocks stand beyond 50 um of its driver gets the same
-number of repeaters to each of them, and the leaves that gained less than
-the 95th percentile from the repeaters get BUFx4 delay buffers, so that the
-builder's balance stands. The arrivals at the tree stage of run t16, at SS
-with the flow's estimate of the wires, in ps from the ``clk`` pin:
-
-.. list-table:: Clock branches of the top at the tree stage (run t16, SS, flow estimate)
-   :header-rows: 1
-
-   * - branch
-     - gate clock pin
-     - partition ``clk`` pin or registers
-   * - group 0 (``u_partition0``)
-     - 786.6
-     - 894.4
-   * - group 1 (``u_partition1``)
-     - 865.0
-     - 930.1
-   * - group 2 (``u_partition2``)
-     - 913.3
-     - 957.1
-   * - group 3 (``u_partition3``)
-     - 830.8
-     - 916.5
-   * - group 4 (top), ungated registers
-     - 299.0
-     - 868.9 to 1,102.1 (median 962.4)
-   * - group 4 (top), gated registers
-     - 299.0
-     - 875.8 to 1,165.0 (median 987.0)
-
-The partitions add their insertion (177.6 to 234.2 ps at SS, run p10). The
-branches' means meet, but group 4's registers spread over about 250 ps, and
-the hold buffers that the spread costs were the open item of run t16 (record
-"Top clock network, test-mode hold and shift slots").
-
-From run t17 on, group 4's gate takes the clock from the ``clk`` port's first
-buffer, group 4's clock gates hang on its register tree instead of a tree of
-their own, the builder's delay buffers go, and every clock end (a leaf buffer
-at its registers' mean arrival, a partition's ``clk`` pin plus its view's
-insertion delay) comes to one target by BUFx4 delay buffers put as high in
-the tree as its ends allow, after subtrees whose every end is late have
-taken an earlier net (record "Top clock tree balanced at its ends"). The
-clock mux's test input hangs where the APB registers meet the target. At the
-tree stage of run t17, at SS with the flow's estimate of the wires, in ps
-from the ``clk`` pin:
-
-.. list-table:: Clock branches of the top at the tree stage (run t17, SS, flow estimate)
-   :header-rows: 1
-
-   * - branch
-     - gate clock pin
-     - partition ``clk`` pin or leaves
-   * - group 0 (``u_partition0``)
-     - 651.3
-     - 672.1 (with the view's 240.9: 913.0)
-   * - group 1 (``u_partition1``)
-     - 675.8
-     - 694.0 (934.9)
-   * - group 2 (``u_partition2``)
-     - 668.6
-     - 686.2 (927.1)
-   * - group 3 (``u_partition3``)
-     - 665.1
-     - 685.7 (926.6)
-   * - group 4 (top), every leaf
-     - 105.5
-     - 892.0 to 937.7 (median 907.9; at FF 573.4 to 662.1)
-
-The tree stage balances on the placement's estimate of the wires, which put
-the leaves at the east and west edges up to 74 ps later than sign-off's
-extraction of the routed top, and repeater chains at the spine's centre up
-to 48 ps earlier (run t17). From run t19 on, a clock ECO on the routed top
-balances the ends again on sign-off's own parasitics, after moving the
-registers of every clock net that also drives buffers or gates onto a leaf
-buffer of their own (record "Top clock tree balanced at its ends").
-
-From run t20 on, the top's 103 functional clock gates are ICGx2, group 4's
-97 stand beside the roots of their own subtrees before they take the clock
-from its register tree, and the registers of every clock net that also
-drives buffers, gates or partitions move onto a leaf buffer of their own at
-the tree stage, before the balance (record "Top clock gates, mixed nets,
-row-end supply and a setup ECO"). At the tree stage of run t20, at SS with
-the flow's estimate of the wires, in ps from the ``clk`` pin:
-
-.. list-table:: Clock branches of the top at the tree stage (run t20, SS, flow estimate)
-   :header-rows: 1
-
-   * - branch
-     - gate clock pin
-     - partition ``clk`` pin or leaves
-   * - group 0 (``u_partition0``)
-     - 563.8
-     - 584.6 (with the view's 240.9: 825.5)
-   * - group 1 (``u_partition1``)
-     - 566.3
-     - 584.5 (825.4)
-   * - group 2 (``u_partition2``)
-     - 559.2
-     - 576.8 (817.7)
-   * - group 3 (``u_partition3``)
-     - 555.7
-     - 576.3 (817.2)
-   * - group 4 (top), every leaf
-     - 104.9
-     - 799.6 to 938.8 (10% 806.2, median 818.1, 90% 833.0; target 811.1)
-
-After routing and the clock and setup ECOs, sign-off's extraction puts the core's
-registers at a median of 853.5 ps at SS and 485.3 ps at FF (run t20).
-
-From run t21 on, the clock ECO on the routed top also makes straight the
-chains of subtrees whose every register stands late at FF (the trunk to
-the east edge had climbed up and down the spine's centre through seven
-buffers), gives back the time that saves at SS as RVT delay buffers, whose
-delay falls more from SS to FF, takes the core reset's synchroniser 60 ps
-ahead of the target, splits slow leaves and gives slow trunk nets stronger
-drivers (record "Clock feeds at both corners, the reset synchroniser ahead
-and hold on shortest paths"). From run t23 on, no RVT delay buffer stays
-ahead of a straightened subtree that takes its FF arrival past the median,
-so that the egress registers keep the FF time that straightening saves
-(record "Shared hold chains, the egress inputs' timing window and the
-release run").
-
-From run t25 on, the egress FIFO registers no longer take their clock
-through group 4's register tree, whose trunk climbs the spine's centre before
-it turns east. Their subtrees hang on two chains of their own from group 4's
-gate output, 16 and 21 stages of RVT BUFx2 and SLVT BUFx4, which keep their
-SS arrival and bring them about 40 ps earlier at FF, and the setup ECO sets
-the chains' thresholds on sign-off's extraction. The ``verdict_ready``
-inputs' budget counts from the mean clock arrival, so their hold at FF and
-setup at SS share one window, and the egress registers therefore stand ahead
-of the rest of group 4 at FF by design, within the 56 ps port skew limit
-(record "The egress registers' own clock feed and a second hold pass"). The
-flat timing of the final netlists of both levels with sign-off's parasitics
-gives each branch's insertion, in ps from the ``clk`` pin, the registers'
-mean with their least and greatest. The egress row is read on the top's
-sign-off database with the partitions' views.
-
-From run t29 on, a clock slew ECO after the first hold pass mends the clock
-nets whose pins sign-off's extraction of that pass puts over 48 ps at SS,
-against the 60 ps that the SDC sets on clock paths, without a new balance:
-the root buffer stands beside the ``clk`` port, the driver of slow near
-loads goes one size up on its own threshold, a net of one load longer than
-50 um takes a repeater, and far groups of a net's loads take copies of its
-driver halfway to them. The ends below a mended net move (in trial t28 the
-median 36 ps earlier at SS with the root buffer, and single branches from 33
-ps earlier to 25 ps later against it), and two more hold passes, with
-threshold swaps for setup, answer for the paths that this makes short
-(record "The clock slew ECO"). The table below is read after them.
+prints each branch's insertion, and its hold and setup slacks across each
+partition's boundary are the figures that decide. The table gives the
+arrivals in function mode, in ps from the ``clk`` pin, with the registers'
+mean and their least and greatest. The egress row is read on the top's
+sign-off database with the partitions' views. The history of the tree, from
+run t13's builder tree to the ECO stages above, is kept in the records of
+the runs.
 
 .. list-table:: Clock branches of the top and the partitions, final netlists (run t29 with p11)
    :header-rows: 1

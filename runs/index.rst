@@ -5,7 +5,9 @@ One row a run that decided something. Slacks are at the slow corner (SS,
 0.63 V, 100 C) in function mode with 5% OCV and 34 ps setup uncertainty.
 Until the clock tree is built, clocks are ideal, so hold figures are
 estimates. Cells are standard cells without taps and fill. The records beside
-this table give each run's cause and fix.
+this table give each run's cause and fix, and `The top's clock branches from
+run t13 to run t29 <top_clock_history.rst>`__ gathers the top's branch
+tables across those runs.
 
 .. list-table::
    :header-rows: 1
