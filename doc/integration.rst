@@ -14,7 +14,7 @@ verdicts leave on the east edge. The APB port is on the north edge, and
 from a bump array of its own on M9. Its ports and registers are specified in
 "Powassan-RL interface", and its design in "Powassan-RL specification".
 
-Figures here come from partition run p11 and top run t29, the runs whose
+Figures here come from partition run p12 and top run t30, the runs whose
 databases the views were built from, unless a row names another run.
 ``make views`` writes the views and the tables behind these figures into
 ``build/views/`` from whatever databases are in ``build/``, so a later run's
@@ -28,7 +28,7 @@ layer from M1 to M9, with signals up to M7 and its supply grid and bump pads on
 M8 and M9, so the chip has no routing over it. All signal pins sit on the
 edges, and ``powassan_rl.pins.csv`` gives each pin's layer and centre.
 
-.. list-table:: Pins of ``powassan_rl`` (the pin list of run t29)
+.. list-table:: Pins of ``powassan_rl`` (the pin list of run t30)
    :header-rows: 1
    :widths: 10 46 16 10 18
 
@@ -83,7 +83,7 @@ function mode. ``pclk`` clocks the APB domain and is asynchronous to ``clk``.
 In test mode the APB domain takes group 4's clock instead, through
 ``rl_clock_mux``.
 
-.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t29)
+.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t30)
    :header-rows: 1
 
    * - clock
@@ -116,7 +116,7 @@ centre of the top's registers, and each branch's insertion at SS and FF is
 tabulated in "Powassan-RL specification", section "Clocking".
 ``powassan_rl.clocks.*.rpt`` hold these figures at each corner, and the
 partition's own report gives its insertion of 166.5 to 261.9 ps at SS and
-109.4 to 170.5 ps at FF, with means of 216.3 and 135.1 ps (run p11).
+109.4 to 170.5 ps at FF, with means of 216.3 and 135.1 ps (run p12).
 
 Port budgets
 ------------
@@ -125,7 +125,7 @@ Each budget counts from the mean clock arrival at the block's registers, the
 "mean" column above. The external delay is the chip's share of the cycle, and
 the rest belongs to the block. For example, a descriptor bit launched by a
 chip register must be at the west pin 504 ps after the launching edge reaches
-the block's registers, which at SS in run t29 is 740.0 + 504 = 1,244.0 ps
+the block's registers, which at SS in run t30 is 740.0 + 504 = 1,244.0 ps
 after that edge is at the ``clk`` pin. The budgets are those of
 "Powassan-RL interface", section "Port timing".
 
@@ -215,13 +215,12 @@ centre is at (25, 25) um from the block's south-west corner. The pads are the
 
 The supply is sized at 1.25 times the attack workload, in which all eight
 lanes run at full rate with every packet violating. The block then draws
-75.7 mW (run t29, with each partition at 15.02 mW, its sign-off figure of
-run p10; run p11 draws 15.00 mW), so
-the sizing figure is 1.25 x 75.7 = 94.6 mW, or 135.2 mA at 0.70 V and
-about 7.5 mA per VDD bump. Of run t27's 75.6 mW, 62.1 mW were the partitions
-and the event SRAMs, whose SRAM figures are fixed (see below), and 8.0 mW
-the top's clock. In the top's own shift slot the block draws 27.0 mW, and in
-the partitions' slot 42.1 mW (run t29).
+75.6 mW (run t30, with each partition at 15.00 mW, its own sign-off
+figure), so the sizing figure is 1.25 x 75.6 = 94.5 mW, or 135.0 mA at 0.70
+V and about 7.5 mA per VDD bump. Of the 75.6 mW, 62.0 mW are the partitions
+and the event SRAMs, whose SRAM figures are fixed (see below), and 13.6 mW
+the top's own cells, of which the cells of its clock network draw 9.6 mW. In the top's own shift slot the block draws 27.0 mW, and in
+the partitions' slot 42.1 mW (run t30).
 
 The static drop may be 3% of the supply at 1.25 times the workload, which is
 2.4% at the workload itself. The drops of the two levels add from bump to
@@ -241,30 +240,30 @@ are outside it.
      - attack
      - 0.35%
      - 0.5%
-     - p11
+     - p12
    * - top
      - attack
      - 1.52% (VDD), 1.28% (VSS)
      - 1.9%
-     - t29
+     - t30
    * - partition
      - worst 2 ns shift slot, bounded at five times the shift phase's
        0.067% (``checks/shift_ir.py``, since ``signoff`` judges whole cycles
        of the partition's 10 ns shift clock only)
      - 0.334%
      - 0.5%
-     - p11
+     - p12
    * - top
      - its own group's 2 ns slot, a whole cycle of its test clock, judged by
        ``signoff``
      - 1.47% (VDD), 1.09% (VSS)
      - 1.9%
-     - t29
+     - t30
    * - top
      - the partitions' 2 ns slot, judged by ``signoff``
      - 0.54% (VDD), 0.50% (VSS)
      - 1.9%
-     - t29
+     - t30
 
 Test interface
 --------------
@@ -295,7 +294,7 @@ in any 2 ns. In shift and capture ``clk`` is the 2.0 ns test clock.
      - 0
      - test clock 2.0 ns, all groups pulsed on every cycle
 
-.. list-table:: Scan groups (the chain map of run t29 in the views)
+.. list-table:: Scan groups (the chain map of run t30 in the views)
    :header-rows: 1
 
    * - group
@@ -400,7 +399,7 @@ Shift simulation
 levels with the staggered group clocks and checks each group's pulses fall in
 its own slot.
 
-.. list-table:: Shift simulation on the final netlists (run t29 with p11)
+.. list-table:: Shift simulation on the final netlists (run t30 with p12)
    :header-rows: 1
 
    * - case
@@ -476,8 +475,8 @@ Partition timing view
 ``make boundary-timing`` compares the partition's timing view with the
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
-over 3 ps or a missing path. In run p11 every judged figure agrees within
-3 ps at both corners (checked again in run t29's ``make signoff``). ``make boundary-timing-catches`` shows the check
+over 3 ps or a missing path. In run p12 every judged figure agrees within
+3 ps at both corners (checked again in run t30's ``make signoff``). ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
 The view is written without OCV. The top's derates scale its clock-to-output
@@ -485,7 +484,7 @@ arcs but not its setup and hold values, and its one clock-to-output value an
 edge is the latest arrival. A chip that times the block through the partition
 view is therefore optimistic at the partition's boundary.
 
-.. list-table:: The partition's boundary at SS, view against the routed partition with 5% OCV (run p11)
+.. list-table:: The partition's boundary at SS, view against the routed partition with 5% OCV (run p12)
    :header-rows: 1
 
    * - figure
@@ -506,13 +505,13 @@ setup margin of -57.3 and -45.6 ps, a ``desc_valid[0]`` hold margin of 77.5
 and 89.2 ps, 231.3 and 219.7 ps from ``clk`` to ``verdict_valid[0]`` at the
 earliest, and a ``clk`` insertion of 111.8 to 158.5 ps; every figure that
 ``make boundary-timing`` judges agrees between view and routed partition
-within 3 ps at both corners (in run t29's ``make signoff``, on run p11's
+within 3 ps at both corners (in run t30's ``make signoff``, on run p12's
 views).
 
 Flat timing with the partition netlists in the top covers these paths. It
 has read up to 8.1 ps less hold at FF than sign-off on the views across a
 partition's boundary, so the top's hold ECO passes after the clock slew ECO
-keep 10 ps more hold on every path from a partition's pin. In run t29 the
+keep 10 ps more hold on every path from a partition's pin. In run t30 the
 paths across every partition's boundary pass in every mode at both corners,
 with at least 10.2 ps of hold at FF. Chip timing that must be
 exact at the partitions' boundary uses ``rl_partition.v`` and its SPEF in
@@ -531,20 +530,19 @@ SRAM, and the event ring's reads and writes.
 The SRAMs' power is fixed by the specification rather than taken from a
 model, at 1.5 mW a bank SRAM, 0.5 mW a profile SRAM and 1.0 mW an event SRAM
 in function mode, and 0.1 mW each in shift. These are 52.0 of the block's
-75.7 mW in run t29 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
+75.6 mW in run t30 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
 2 event SRAMs at 1.0 mW), so the power, the bump current and the IR drop
 above are estimates in the same measure.
 
 Known misses
 ------------
 
-Both levels sign off (partition run p11, top run t29, record "The clock
-slew ECO"), and every one of the project's own checks passes, the top's clock
-slew at 58.1 ps at SS against 60 ps. The egress registers take the clock
+Both levels sign off in release 1.1 (partition run p12, top run t30,
+record "Release 1.1 from an empty build"), and every one of the project's
+own checks passes, the top's clock slew at 58.1 ps at SS against 60 ps. The egress registers take the clock
 about 40 ps ahead of the rest of group 4 at FF, and their ``verdict_pass``
 outputs hold 22.7 ps at FF in function mode and 1.5 ps in shift, the top's
-smallest hold margin. The views and the chain map come from runs p11 and
-t29, and the IR maps in ``runs/`` from run t25, whose drop was the same to
-0.01%. No item of the top misses; the partition's shift-slot IR is judged by
+smallest hold margin. The views and the chain map come from runs p12 and
+t30, and so do the IR maps in ``runs/``. No item of the top misses; the partition's shift-slot IR is judged by
 the project's own bound, since ``signoff`` judges whole cycles of the
 partition's 10 ns shift clock only.

@@ -1243,7 +1243,7 @@ sign-off database with the partitions' views. The history of the tree, from
 run t13's builder tree to the ECO stages above, is kept in the records of
 the runs.
 
-.. list-table:: Clock branches of the top and the partitions, final netlists (run t29 with p11)
+.. list-table:: Clock branches of the top and the partitions, final netlists (release run t30 with p12)
    :header-rows: 1
 
    * - branch

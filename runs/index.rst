@@ -607,3 +607,25 @@ tables across those runs.
      - 33,669
      - 4,501
      - `The clock slew ECO <closure_t28.rst>`__
+   * - p12
+     - rl_partition
+     - release 1.1: rebuilt from an empty build in run t30's ``make signoff``; SIGNOFF PASS, and with ``--release``; the same figures as p11
+     - +19.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 17,424
+     - 2,537
+     - `Release 1.1 from an empty build <release_1_1.rst>`__
+   * - t30
+     - powassan_rl
+     - release 1.1 at 5d5e45d: one ``make signoff`` from an empty build; SIGNOFF PASS at both levels, and with ``--release``, every own check passes; the same figures as t29 but the power (75.61 mW, the partitions at 15.00 mW)
+     - +21.8
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 33,669
+     - 4,501
+     - `Release 1.1 from an empty build <release_1_1.rst>`__

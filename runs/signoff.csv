@@ -23,7 +23,7 @@ powassan_rl,exceptions,18
 powassan_rl,hold_slack_ns,0.001513
 powassan_rl,max_delays_ns,13.36
 powassan_rl,period_ns,1.12
-powassan_rl,power_mw,75.6943
+powassan_rl,power_mw,75.6143
 powassan_rl,setup_slack_ns,0.021788
 powassan_rl,synth_cells,20161
 powassan_rl,timed_endpoints,28507

@@ -10,63 +10,62 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level of run t29](runs/top_t29.png)
+![Top level of run t30](runs/top_t30.png)
 
-*Top level of run t29 after routing and the clock, setup, hold and clock slew ECOs: the
-four partitions (grey) above the spine, the event SRAMs' columns at its
-centre kept free of cells, the event ring (purple) and the lane counters
-(olive) round them, the descriptor registers in columns at the west edge
-(orange), the egress registers at the east edge (cyan), and the egress
-registers' own clock chains from group 4's gate (red, drawn larger), and
-the clock slew ECO's buffers (black, drawn larger).*
+*Top level of run t30, the release run, after routing and the clock, setup,
+hold and clock slew ECOs: the four partitions (grey) above the spine, the
+event SRAMs' columns at its centre kept free of cells, the event ring
+(purple) and the lane counters (olive) round them, the descriptor registers
+in columns at the west edge (orange), the egress registers at the east edge
+(cyan), the egress registers' own clock chains from group 4's gate (red,
+drawn larger), and the clock slew ECO's buffers (black, drawn larger).*
 
-## Sign-off
+## Release 1.1
 
-In run t29's `make signoff` at commit `be0f55a` with a clean working tree,
-`signoff` gives **SIGNOFF PASS at both levels**: the partition
-`rl_partition` (run p11) and the top `powassan_rl`, in function, shift and
-capture, with power and IR for the attack workload and the shift phase. The
-make target also passes every one of the project's own checks (chains, shift
-simulation with the stagger timing, targets, clock slew at SS and FF at both
-levels, flat timing in every mode, the partition's shift-slot IR and its
-timing view at the boundary), and the four-state check passes in CI. By the
+Release 1.1 is commit `5d5e45d`. Its run, t30 (partition p12), is one
+`make signoff SIGNOFF_RECORD=1 NUM_CORES=8` from a fresh clone of that commit with an
+empty build folder, every stage rebuilt from the committed scripts. It ends
+with **SIGNOFF PASS at both levels**: the partition `rl_partition` and the
+top `powassan_rl`, in function, shift and capture, with power and IR for the
+attack workload and the shift phase. Every one of the project's own checks
+passes (chains, shift simulation with the stagger timing, targets, clock
+slew at SS and FF at both levels, flat timing in every mode, the partition's
+shift-slot IR and its timing view at the boundary), and the four-state check
+passes in CI. `signoff run --release` passes at both levels. By the
 project's bar **the block is signed off** at the specification's targets.
-The level runs wrote their figures to `runs/signoff.csv` (`make signoff
-SIGNOFF_RECORD=1`). The top's setup holds +21.8 ps at SS and its hold +1.5
-ps at FF.
+The top's setup holds +21.8 ps at SS and its hold +1.5 ps at FF.
 
-Run t29 adds a clock slew ECO after the first hold pass, which mends the
-clock nets that sign-off's extraction puts over 48 ps at SS with local
-repairs, and two more hold passes with threshold swaps for setup; run t27
-had signed off in `signoff` but failed the own clock slew check on 74 pins
-(worst 107.3 ps). The record is `runs/closure_t28.rst`. The egress FIFO
-inputs from `verdict_ready`, which kept release 1.0 (run t23) from signing
-off at -16.4 ps, hold +17.4 ps (run t25's egress clock chains, record
-`runs/closure_t25.rst`). One item stays open with a `tool:` reason (the
-partition's shift-slot IR, below). Release 1.0 (commit `a0daa39`, run t23)
-stays as it was released.
+Run t30 gives run t29's figures in every stage log, slack, check and the
+layout picture, and only the top's power moved (75.61 mW against 75.69 mW),
+as the top now takes each partition at its own sign-off figure of 15.00 mW
+(record `runs/release_1_1.rst`). Run t29 had built its stages one at a time
+over earlier runs' databases. The commits after `5d5e45d` change documents,
+records and the views' run name only. Release 1.0 (commit `a0daa39`,
+run t23) was not signed off and stays as it was released.
 
 ## Targets and results
 
-Measured in run t29's `make signoff` (partition p11) unless named.
+Measured in release run t30 (partition p12) at commit `5d5e45d` unless
+named.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +21.8 ps, both signed off in every mode | p11 at 8702de8, t29 at be0f55a |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +1.5 ps at FF, both signed off; the `verdict_ready` inputs +17.4 ps at FF (t23: -16.4 ps on 54) | p11, t29 |
-| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | f1 at 222531b, again in t29 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +21.8 ps, both signed off in every mode | p12, t30 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +1.5 ps at FF, both signed off; the `verdict_ready` inputs +17.4 ps at FF | p12, t30 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | t30 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | 15.5% of the block's 103,365 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p11, t29 |
-| partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p11 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t13, t29 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t13, t29 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p11 (in t29's `make signoff`) |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p11 (in t29's `make signoff`) |
-| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.7 mW; shift slots 1.47% (the top's own, 27.0 mW) and 0.54% (the partitions', 42.1 mW) | t29 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top 58.1 ps at SS and 50.8 ps at FF by the own check on every clock pin (t27: 74 pins over, worst 107.3 ps), 42.0 ps in sign-off's check at its register pins at TT | p11, t29 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p11, t29 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,669 at the top after its ECOs, 103,365 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 3,097 more from the hold ECO's three passes (t27: 2,843 from two) | p11, t29 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check), every own check passing; `signoff` first in run t25, the own checks first all in t29 | p11, t29 |
+| SLVT share | at most 25% of cells | 15.5% of the block's 103,365 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p12, t30 |
+| partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p12 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t30 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t30 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p12 |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p12 |
+| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.6 mW; shift slots 1.47% (the top's own, 27.0 mW) and 0.54% (the partitions', 42.1 mW) | t30 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top 58.1 ps at SS and 50.8 ps at FF by the own check on every clock pin, 42.0 ps in sign-off's check at its register pins at TT | p12, t30 |
+| port skew | 56 ps | 41.3 ps | t30 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p12, t30 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,669 at the top, 103,365 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 3,097 more from the hold ECO's three passes | p12, t30 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check), every own check passing, `signoff run --release` passing at both levels | p12, t30 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -128,92 +127,72 @@ reruns only when the content of its inputs changes.
 ## Open items
 
 The item with a `tool:` reason stands in `signoff/pending` with its figure;
-the others are weaknesses and notes. The records are in
-`runs/`: runs t1 to t9 in `top_placement.rst`, `top_clock_tree.rst` and
-`top_backend.rst`, t10 to t14 in `closure.rst`, t15, t16 and p11 in
-`closure_t15.rst`, t17 to t19 in `closure_t17.rst`, t20 in
-`closure_t20.rst`, t21 in `closure_t21.rst`, t22, t23 and the trial t24a
-in `closure_t22.rst`, t25, the trials t26a and t26b, and t27 in
-`closure_t25.rst`, and the trial t28 and t29 in `closure_t28.rst`.
+the others are weaknesses and notes, each with its figure in release run
+t30. The history of the runs, with the record of each, is in
+`runs/index.rst`.
 
-- The top's own clock slew passes with 1.9 ps to spare at SS (58.1 ps at
-  `clkeco_straight_91/A`, run t29). The clock slew ECO decides its repairs
-  on sign-off's extraction of the first hold pass and does not measure its
-  own result: its copies of trunk drivers, halfway to their far loads, left
-  13 pins between 48 and 56.2 ps, and each hold pass's routing moves clock
-  pins by up to 7 ps (trial t28). A change that reroutes near those nets can
-  take them over the limit again. The two trials before it (t26a, t26b)
-  repaired inside the clock ECO and lost setup to its balance.
-- The clock slew ECO does not balance again: the ends below a mended net
-  moved from 33 ps earlier to 25 ps later than the median at SS in trial
-  t28, and the hold passes and their threshold swaps answered for the paths
-  that this made short. The swaps count their gain in the flow's timer, whose
-  constraints leave the test pins free (37 to 48 ps for the 3 to 14 ps
-  asked); sign-off's figures after them are the only check of that gain.
-- The top's worst hold is the `verdict_pass` outputs in shift at FF, +1.5
-  ps (run t27: +3.8 ps); its cause in the clock's changes was not traced.
-- Top hold buffers: 4,852 from the tree stage's repair (run t20's, kept) and
-  3,097 from the hold ECO's three passes (run t29: 2,830, 266 after the
-  clock slew ECO and 1; run t27: 2,843 from two), nearly all in front of
-  endpoints, where the paths that meet share them. The block holds 103,365
-  cells against about 101,000 (run t29). The classes are in the record of
-  run t20 and `make hold-buffers`.
-- The egress registers' own clock chains rest on the clock ECO's estimate
-  of new nets, which missed by 12 to 30 ps in run t25, and the setup ECO's
-  threshold swaps can only slow a chain. A chain that extracts slower than
-  its estimate would leave its `verdict_ready` inputs to data delay again.
-  Sign-off's port skew is 41.3 ps against its limit of 56 ps (run t29; run
-  t27: 45.1 ps).
-- Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
-  the clock ends and their paths alike, `register_arrivals` repeats the walk
-  of `register_mean_arrival`. They stand as run, so that the runs' scripts
-  are the committed ones. The ECO scripts' shared start, routing checks and
-  fill moved to `flow/scripts/eco_common.tcl` in run t20. The clock slew ECO
-  (`flow/scripts/eco_slew.tcl`, run t29) repeats the clock ECO's placement
-  of its new cells alone and `split_slow_clock_nets`' halving of load groups,
-  and the stage recipes of the hold passes in `flow/flow.mk` repeat one
-  shape. A shared procedure would change the
-  clock ECO's inputs and rerun every stage after it, so they stand as run.
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
   the mode's clock, and the partition's group clock in shift pulses every 10
-  ns, so it can't judge the 2 ns slot; `checks/shift_ir.py` bounds it by five
-  times the shift phase's drop (0.334% of 0.5%, run p11). Asked again with
-  run t21 (`signoff` 1.6d, a 2 ns window of run p11's shift run), it still
-  refuses: "holds no whole cycle", and again with runs t23 and t25. The
-  top's slots are whole cycles of its 2 ns test clock and `signoff` judges
-  them (run t29: 1.47% and 0.54% of 1.9%).
+  ns, so it can't judge the 2 ns slot. `checks/shift_ir.py` bounds it by
+  five times the shift phase's drop (0.334% of 0.5%, run p12), and the row
+  stays open with a `tool:` reason. Asked again in run p12's shift run
+  (`signoff` 1.6d), it still refuses a 2 ns window: "holds no whole cycle".
+  The top's slots are whole cycles of its 2 ns test clock, and `signoff`
+  judges them (1.47% and 0.54% of 1.9%).
+- The top's own clock slew passes with 1.9 ps to spare at SS (58.1 ps at
+  `clkeco_straight_91/A`). The clock slew ECO decides its repairs on
+  sign-off's extraction of the first hold pass and does not measure its own
+  result: its copies of trunk drivers, halfway to their far loads, left 13
+  pins between 48 and 56.2 ps, and each hold pass's routing moves clock
+  pins by up to 7 ps. A change that reroutes near those nets can take them
+  over the limit again.
+- The clock slew ECO does not balance again, so the ends below a mended net
+  move (by 33 ps earlier to 25 ps later than the median at SS when it was
+  first tried), and the hold passes and their threshold swaps answer for
+  the paths that this makes short. The swaps count their gain in the flow's
+  timer, whose constraints leave the test pins free (37 to 48 ps for the 3
+  to 14 ps asked). Sign-off's figures after them are the only check of that
+  gain.
+- The top's worst hold is the `verdict_pass` outputs in shift at FF, +1.5
+  ps. Its cause in the clock's changes was not traced.
+- The top's clock tree is deep: every branch's registers take the edge
+  about 790 ps after the `clk` pin at SS, and the top holds 4,852 hold
+  buffers from the tree stage's repair and 3,097 from the hold ECO, nearly
+  all in front of endpoints (`make hold-buffers` gives the first by class).
+  The block holds 103,365 cells against about 101,000.
+- The egress registers' own clock chains rest on the clock ECO's estimate
+  of new nets, which has missed by 12 to 30 ps, and the setup ECO's
+  threshold swaps can only slow a chain. A chain that extracts slower than
+  its estimate would leave its `verdict_ready` inputs to data delay again.
+  Sign-off's port skew is 41.3 ps against its limit of 56 ps.
+- The hold ECO names its data-net splits `eco_split_N` in every pass, so a
+  later pass that splits again would reuse a name. No pass after the first
+  splits anything in run t30.
+- Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
+  the clock ends and their paths alike, `register_arrivals` repeats the walk
+  of `register_mean_arrival`, the clock slew ECO repeats the clock ECO's
+  placement of its new cells and `split_slow_clock_nets`' halving of load
+  groups, and the stage recipes of the hold passes in `flow/flow.mk` repeat
+  one shape. A shared procedure would change the clock ECO's inputs and
+  rerun every stage after it, so they stand as built.
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
-  (run f1).
-  The testbench run `stagger` catches group gate 3's enable stuck at 1 and
-  `!test_mode` stuck at 1 in the group enables (run f2, and `make
+  (run f1). The testbench run `stagger` catches group gate 3's enable stuck
+  at 1 and `!test_mode` stuck at 1 in the group enables (run f2, and `make
   stagger-catches` in CI), but it assumes flops that load D in shift, so it
   can't run on sign-off's scan netlists and stays out of sign-off's bench
   list. The event SRAM's write clock inverted cannot be seen at any port in
   zero-delay RTL; the argument is in `runs/function_checks.rst`.
-- The SRAM clock taps (`flow/scripts/macro_clock.tcl`) had aimed at the mean
-  clock arrival of a few of their registers (98 of the partition's 2,478 in
-  run p10, 26 of the top's 4,355 in run t16), since names were matched between the database and the
-  timer. Mended in p11 and used by t17 at both levels.
 - The event SRAMs' read-clock taps on the APB side's tree
   (`flow/scripts/macro_clock.tcl`) aim at the APB registers' mean "arrival",
   which with `test_mode` free in the flow constraints includes its data
-  arrival through the clock mux; target and taps carry it alike, but the
+  arrival through the clock mux. Target and taps carry it alike, but the
   figures in the tree stage's log for those two pins are not clock
   arrivals.
 - The SEC-DED position table is written out twice (encoder and decoder).
   The RTL is frozen, so it stays until an RTL change is called for.
-- Run t29's stages ran on the build that earlier runs left (partition p11,
-  top from run t20's route), not from an empty build folder: each stage
-  reran where its inputs' content had changed (from the first hold ECO pass
-  on, which gave run t27's database bit for bit), and the rest came from the
-  committed scripts stage by stage in earlier runs. Two earlier starts were
-  stopped at the hold passes when the stage order and the clock slew ECO's
-  threshold changed, and the start that built the databases went at commit
-  `7e70c91`. `make signoff` then ran whole again at `be0f55a` with a clean
-  working tree: every stage was up to date, and sign-off and the own checks
-  gave the same figures and verdicts (record "The clock slew ECO"). The views (`make views`) and the layout picture
-  are from run t29's databases and sign-off runs; the IR maps in `runs/`
-  are run t25's.
 - `insert_buffer` appends a counter of its own to the name that the hold
-  ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`); the
+  ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`). The
   names stay unique, and no script reads them back.
+- The release ran the flow at 8 threads (`NUM_CORES=8`), where the make
+  files default to 4. Its figures equal run t29's. A rebuild at 4 threads
+  from an empty build was not run.
