@@ -287,9 +287,11 @@ What was not checked
 The databases of run t29 were not kept, so the two runs were compared by
 their figures, logs and pictures, not bit for bit. The rebuild ran at 8
 threads. A rebuild at the make files' default of 4 threads was not run in
-this session. The views, IR maps and layout picture in ``runs/`` were
-made from this build after the make target ended (``make views``, ``make
-ir-maps``).
+this session. ``make views`` and ``make ir-maps`` ran on this build
+after the make target ended, in the release clone, whose ``flow/views.mk``
+still labels the manifest's runs p11 and t29; the committed one names p12
+and t30. The IR maps and the layout picture in ``runs/`` come from this
+build.
 
 .. figure:: top_t30.png
 
