@@ -113,7 +113,7 @@ latest are the group select register of group 4 at SS and lane counter
 registers on late leaves at FF (``gen_counters[0].u_lane_counters.pass_seen``).
 Each partition's gate stands beside its partition's pin and group 4's at the
 centre of the top's registers, and each branch's insertion at SS and FF is
-tabulated in "Powassan-RL specification", section "Clocking".
+tabulated for release 1.1 in the record "Release 1.1 from an empty build".
 ``powassan_rl.clocks.*.rpt`` hold these figures at each corner, and the
 partition's own report gives its insertion of 166.5 to 261.9 ps at SS and
 109.4 to 170.5 ps at FF, with means of 216.3 and 135.1 ps (run p12).

@@ -1121,172 +1121,173 @@ the specification fixes.
 Clocking
 ~~~~~~~~
 
-``clk`` enters on the south edge at the centre of the die. Its first buffer
-(BUFx12, SLVT) stands beside the port and feeds two branches. Group 4's gate
-stands at the centre of the top's own registers, about 55 um away, and takes
-the clock straight from that buffer through repeaters. The trunk that the
-tree builder runs from the same buffer leads to the four partitions' gates
-(``u_group_gate0`` to ``u_group_gate3``), each of which stands right below
-the ``clk`` pin of its partition and drives only a short stub into it. The
-wrapper's ICGx1 is too weak for these loads, so the flow swaps the
-partitions' gates to the kit's ICGx4 and group 4's gate, which drives the
-root of a tree of over 800 clock pins, to ICGx8DC. Every gate has a tie cell
-of its own beside it for its test enable.
+``clk`` enters on the south edge at the centre of the die (298.6 um). One
+root buffer beside the port (SLVT BUFx16f) drives three things: an H-shaped
+trunk to the four partitions' gates, group 4's gate, and nothing else. The
+partitions' gates (``u_group_gate0`` to ``u_group_gate3``, ICGx4) stand right
+below the ``clk`` pins of their partitions at x = 67.2, 217.9, 368.7 and
+519.5 um and drive only a short stub into them. Group 4's gate (ICGx8DC)
+stands at the centre of the top's own clock pins, about 30 um from the
+port, and drives the top's own tree. Every gate has a tie cell of its own
+beside it for its test enable. The tree is built by the project's own
+script at the tree stage and the clock builder of the tool is not used at
+the top.
 
-Every clock end is brought to one arrival. An end is a leaf buffer of group
-4, at the mean arrival of its registers, or a partition's ``clk`` pin plus
-the insertion delay that the partition's timing view gives (about 240 ps at
-SS). Group 4's tree is the deepest of the five, so BUFx4 delay buffers on
-the trunk bring the partitions' gates level with it, put as high in the
-trunk as the ends below allow. The trunk therefore reaches the partitions'
-gates about 480 ps after group 4's gate at SS and about 300 ps after it at
-FF, and every branch's registers take the edge at about 790 ps at SS and
-500 ps at FF.
+Clock budget
+^^^^^^^^^^^^
 
-Group 4's tree is built in these steps at the tree stage:
+The budget is worked at SS on the placement's estimate, with clock wires at
+the platform's clock figures (51.4 ohm and 0.145 fF per um). Sign-off's
+extraction of long clock nets read about 0.56 times this estimate's slew in
+run t13, so the estimate is the pessimistic side. The figures below are
+those of the tree stage of run t31 (record "Top clock tree built to a budget").
 
-#. The builder makes the register tree below group 4's gate from SLVT
-   BUFx4, BUFx8 and BUFx12 in clusters of 12 registers, with the wires
-   estimated at the platform's clock figures and routed on M4 and above.
-#. The top's 97 functional clock gates in group 4 (ICGx2) stand beside the
-   roots of their own subtrees and take the clock from the register tree.
-#. Each leaf buffer moves to the centre of its registers, and registers
-   farther than 55 um from their leaf buffer take a copy of it.
-#. Every clock net whose buffers, gates or blocks stand farther than 50 um
-   from its driver gets repeaters, the same number to each load, so that the
-   branches stay level.
-#. Registers on a net that also drives buffers, gates or partitions move to
-   a leaf buffer of their own, so that the balance counts them.
-#. The ends are balanced to one target, late subtrees move to an earlier
-   net, and two more rounds bring the ends back to the target.
-#. The five select registers move to the trunk net of the gate whose clock
-   arrives last (below), the event SRAMs' clock pins join the register tree
-   at their registers' arrival, and the APB clock multiplexer's test input
-   joins it at the arrival that brings the APB registers level with the
-   core's.
-
-The tree stage balances on the placement's estimate of the wires, and the
-routed top is balanced again on sign-off's own extraction by the clock ECO.
-The ECO stages of the top each start from sign-off's extraction or endpoint
-tables of the database before them:
-
-.. list-table:: ECO stages of the top
+.. list-table:: Clock stages at SS, placement estimate
    :header-rows: 1
-   :widths: 18 14 68
 
    * - stage
-     - database
-     - what it decides
-   * - clock ECO
-     - ``6_clk``
-     - Splits clock nets whose loads see more than 50 ps at SS, moves
-       registers off mixed nets and balances the ends again on the
-       extracted wires. Subtrees whose every register stands late at FF get
-       straight feeds, with RVT delay ahead of them to keep their SS
-       arrival. The egress FIFO registers' subtrees hang on two chains of
-       their own from group 4's gate (RVT BUFx2 and SLVT BUFx4), which
-       keep their SS arrival and bring them 35 ps earlier at FF. The core
-       reset's synchronizer takes its clock 60 ps ahead of the target.
-   * - setup ECO
-     - ``6_setup``
-     - Repairs setup by cell sizing and threshold swaps alone, 10 ps above
-       zero, so every net keeps its pins. It sets the egress chains'
-       thresholds so that the ``verdict_ready`` inputs have 10 ps of setup
-       at SS while the paths into the chains' registers keep 15 ps of hold
-       at FF.
-   * - hold ECO, first pass
-     - ``6_eco``
-     - Puts chains of delay buffers (RVT BUFx2, or SLVT BUFx4 where the
-       RVT ones don't fit) on the shortest path of every endpoint under 8
-       ps of hold in any mode and corner, at the input pins where setup at
-       SS leaves room, and splits data nets whose loads see more than 230
-       ps of slew at SS.
-   * - clock slew ECO
-     - ``6_slew``
-     - Mends each clock net with a pin over 48 ps at SS without a new
-       balance: the root buffer beside the port, the driver one size up
-       where the slow loads are near, repeaters on a net of one load longer
-       than 50 um, and copies of the driver halfway to far groups of loads.
-   * - hold ECO, second pass
-     - ``6_hold2``
-     - As the first pass, for the endpoints that the slew repairs moved,
-       with 10 ps more hold on every path from a partition's pin for the
-       flat timing of both levels. Endpoints under 8 ps of setup at SS
-       first take SLVT cells on their worst path.
-   * - hold ECO, last pass
-     - ``6_eco2``
-     - As the second pass at 3 ps of hold, for the paths that the second
-       pass's routing moved. Its database is the top's final one.
+     - delay
+   * - trunk or region buffer (SLVT BUFx16f) with 55 um of wire to the next one
+     - 40 to 48 ps
+   * - branch or leaf buffer (SLVT BUFx4 to BUFx12) with up to 16 registers or 6 buffers
+     - 25 to 35 ps
+   * - functional clock gate (SLVT ICGx2 to ICGx5) driving its registers or leaves
+     - about 30 ps
+   * - partition gate (ICGx4) and its stub
+     - about 20 ps
+   * - the partition's own insertion (its timing view, run p12)
+     - 240.9 ps
 
-The five select registers stand together beside the gate whose clock arrives
-last and take their clock from that gate's trunk net. Register ``k`` drives
-gate ``k``'s enable, which the gate's latch takes while its clock is low, so
-no register may launch before its gate's clock edge. A register beside each
-gate would have put the 480 ps between group 4's gate and the partitions'
-gates into the rotation from register 4 to register 0. With all five on one
-net the rotation has no skew, and every enable launches at or after its
-gate's clock edge and reaches it within the cycle.
+The partitions set the budget, since their insertion is fixed by their
+view. The outer gates stand 232 um west and 221 um east of the port and 46
+um north of it. The trunk runs from the root to a branch buffer midway
+between each pair of gates (x = 142 and 443 um, 193 um away, with three
+repeaters) and from there to each gate (75 um, one repeater), with no stage
+driving more than 55 um. The gates see the clock at 227 to 243 ps, the
+partitions' ``clk`` pins at 247 to 264 ps, and their registers at 484 to
+494 ps. The trunk is symmetric, so the four branches differ only by the
+wires at their ends.
 
-The egress registers stand about 40 ps ahead of the rest of group 4 at FF by
-design. The ``verdict_ready`` inputs' budget counts from the mean clock
-arrival, so their hold at FF and setup at SS share one window, and every ps
-by which their capture registers stand late at FF narrows it. The port skew
-limit of 56 ps still holds.
+Group 4's clock pins stand in three regions along the spine, which the
+script finds as gaps of more than 40 um between them:
 
-The balance is judged on the final netlists of both levels with sign-off's
-parasitics, by the flat timing check at the slow and the fast corner. It
-prints each branch's insertion, and its hold and setup slacks across each
-partition's boundary are the figures that decide. The table gives the
-arrivals in function mode, in ps from the ``clk`` pin, with the registers'
-mean and their least and greatest. The egress row is read on the top's
-sign-off database with the partitions' views. The history of the tree, from
-run t13's builder tree to the ECO stages above, is kept in the records of
-the runs.
-
-.. list-table:: Clock branches of the top and the partitions, final netlists (release run t30 with p12)
+.. list-table:: Group 4's regions
    :header-rows: 1
 
-   * - branch
-     - gate clock pin, SS
-     - registers, SS
-     - gate clock pin, FF
-     - registers, FF
-   * - group 0 (``u_partition0``)
-     - 548.7
-     - 795.3 (751.4 to 825.0)
-     - 336.9
-     - 491.7 (470.5 to 517.8)
-   * - group 1 (``u_partition1``)
-     - 558.3
-     - 801.8 (757.9 to 831.5)
-     - 337.5
-     - 490.1 (468.9 to 516.2)
-   * - group 2 (``u_partition2``)
-     - 548.5
-     - 791.7 (747.9 to 821.5)
-     - 366.9
-     - 519.4 (498.2 to 545.5)
-   * - group 3 (``u_partition3``)
-     - 563.0
-     - 809.0 (765.1 to 838.7)
-     - 381.5
-     - 535.8 (514.6 to 561.9)
-   * - group 4 (top)
-     - 73.3
-     - 786.5 (726.6 to 855.1)
-     - 48.0
-     - 508.6 (465.0 to 576.8)
-   * - of which the egress registers
-     - 73.3
-     - 767.9 (748.3 to 808.0)
-     - 48.0
-     - 470.6 (465.0 to 482.4)
+   * - region
+     - contents
+     - distance from group 4's gate
+   * - west edge (x below 15 um)
+     - the eight descriptor clock gates of 45 registers each and 87 other registers
+     - about 290 um
+   * - centre (x 200 to 400 um)
+     - the lane counters, the event ring and the time base: 89 clock gates, about 3,300 registers, the event SRAMs' write clocks
+     - 0 to 100 um
+   * - east edge (x above 550 um)
+     - the 168 egress registers
+     - about 270 um
+   * - one leaf at x = 79 um
+     - two registers
+     - about 220 um
 
-``pclk`` enters on the north edge and, in test mode, is replaced by group 4's
-clock at ``rl_clock_mux``. The port budgets count from the mean clock arrival
-at the port registers. The descriptor registers and the ``desc_ready`` and
-``desc_time_now`` output registers therefore stand fixed at the west edge,
-each in the row of its pin, and the verdict output registers at the east edge.
+Each region has a region buffer at its centre, fed from group 4's gate over
+repeaters every 55 um. Below it the script builds the levels from the leaves
+up. Registers are clustered into leaves of at most 16 within 20 um, each
+driven by a leaf buffer at its centre. A functional gate with one cluster
+drives its registers itself, and one with more drives leaf buffers of its
+own. Each level then groups its loads by at most six within a span that
+doubles from level to level (40, 80, 160 um), with a buffer at each group's
+centre. A gate joins the level that matches its delay below, so a gate that
+drives registers joins with the leaf buffers and one that drives leaves one
+level higher. The centre region is four levels deep, the edge regions two.
+
+Without delay, group 4's registers would see the clock at 258 to 420 ps
+(median 284): the centre early and the west edge latest, about 290 um of
+repeaters from the gate. Every clock end is therefore brought to the latest
+partition's arrival (about 494 ps). An end is a cell that drives registers,
+at their mean arrival, or a partition's ``clk`` pin plus its view's
+insertion delay. Each early end takes SLVT BUFx4 delay buffers of about 24
+ps, put as high in the tree as the ends below it allow, so that group 4's
+gate takes a chain on its input (about 55 ps), the centre region a chain at
+its root (about 150 ps), and the rest are single buffers on early leaves or
+gates. Three rounds bring the 336 ends to 476 to 505 ps (median 494) with
+about 190 delay buffers.
+
+Each buffer and functional gate starts at the smallest size and is sized up
+while a load of its net sees more than 40 ps at SS on the estimate. The
+trunk and region chains read up to 54 ps there.
+
+.. list-table:: Budget against release 1.1 (run t30), SS
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - this tree (tree stage, estimate)
+   * - mean register arrival of each branch
+     - 786 to 809 ps
+     - 484 to 505 ps (limit 600 ps)
+   * - clock path that a boundary path does not share (each side)
+     - about 790 ps
+     - about 485 ps
+   * - 5% OCV on a boundary or port path (both sides), SS / FF
+     - about 79 / 50 ps
+     - about 49 / 31 ps
+   * - clock cells of the top (buffers, gates and delay buffers)
+     - about 2,700
+     - about 790
+   * - clock power on the same estimate (TT, default activity)
+     - 9.3 mW (8.02 mW at sign-off)
+     - 2.3 mW (limit 6.0 mW at sign-off)
+
+The OCV on a path across a partition's boundary is 5% of the clock path
+that its two registers do not share, on each side. Only the root buffer is
+shared, so it falls with the depth, from about 790 ps to 485 ps a side. A
+port path counts from the mean arrival, so its registers' whole clock path
+is derated against that reference, with the same result. A scan hop inside
+group 4 shares its clock down to its region or branch buffer and keeps 5 to
+12 ps of OCV.
+
+Hold repair in release 1.1 added 4,852 buffers at the tree stage and 3,097
+in the hold ECO, by class about 31% on ports, 29% on scan hops, 20% on
+gated branches and 14% on SRAM inputs (run t20). The ports and boundaries
+lose about 30 ps of OCV at SS and 20 ps at FF, and a gated register now
+shares its clock with its ungated neighbours down to the branch level, so
+the top is expected to need well under the 4,500 hold buffers that the job
+allows. The count is taken on the first run that repairs hold on this tree.
+
+Other clocks and pins of the tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The five select registers stand together beside the gate whose clock
+arrives last and take their clock from that gate's trunk net. Register
+``k`` drives gate ``k``'s enable, which the gate's latch takes while its
+clock is low, so no register may launch before its gate's clock edge. With
+all five on one net the rotation has no skew, and every enable launches at
+or after its gate's clock edge and reaches it within the cycle.
+
+``pclk`` enters on the north edge, takes a root buffer beside its port and
+reaches the clock multiplexer ``rl_clock_mux`` through the channel between
+partitions 1 and 2. A root buffer beside the multiplexer drives the APB
+side's tree, built like group 4's. In test mode the multiplexer passes
+group 4's clock: its test input joins group 4's tree on the net whose
+arrival, with the multiplexer and the APB tree behind it, comes nearest the
+target from below, so that the APB registers stand level with the core's.
+
+The event SRAMs' write clocks are clock pins of group 4's leaves like any
+register, and their read clocks pins of the APB tree. Every clock buffer
+and gate is firm after the tree stage, so that hold repair places its
+buffers round them.
+
+The port budgets count from the mean clock arrival at the port registers.
+The descriptor registers and the ``desc_ready`` and ``desc_time_now`` output
+registers therefore stand fixed at the west edge, each in the row of its
+pin, and the verdict output registers at the east edge.
+
+After routing, the ECO stages of release 1.1 (record "Release 1.1 from an empty build") run on
+sign-off's extraction: the clock ECO balances the ends again, the setup ECO
+swaps thresholds, the hold ECO adds delay buffers, and the clock slew ECO
+mends nets over the limit. Which of them the new tree still needs is
+decided on sign-off's extraction of its first routed run.
 
 Sizes and margins
 -----------------
