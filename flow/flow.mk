@@ -176,7 +176,7 @@ rl_partition_GDS := $(CELL_GDS)
 powassan_rl_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_ROOT)/rl_partition/rl_partition.lef
 powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 
-# The top's tree stage mends its clock network with procedures of its own.
+# The top builds its clock tree with a script of its own (clock_tree_top.py).
 # Its global routing stage could also repair hold with the APB side on the
 # test clock (APB_TEST_CLOCK=1, constraints/powassan_rl.flow.sdc), but with
 # both corners in one session that clock's early latency at the slow corner
@@ -189,7 +189,12 @@ powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 # minutes (with it, within an hour), and a global route from the start there
 # ended with 389 gcells over capacity, all within 20 um of the west edge,
 # where the descriptor ports' hold buffers stand (runs/closure_t15.rst).
-powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_network.tcl
+# The partition's tree comes from the tree builder with its SRAMs hung on
+# afterwards; the top builds its own (flow/scripts/clock_tree_top.py).
+rl_partition_CTS := $(OPENROAD) $(SCRIPTS)/clock_tree_partition.tcl
+rl_partition_CTS_INPUTS := $(SCRIPTS)/clock_tree_partition.tcl $(SCRIPTS)/macro_clock.tcl
+powassan_rl_CTS := $(OPENROAD_PYTHON) $(SCRIPTS)/clock_tree_top.py
+powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_tree_top.py
 powassan_rl_GRT_ENV :=
 # The top's global routing leaves hold to the tree stage and the hold ECO
 # (flow/scripts/global_route_top.tcl); the partition's runs the shared script.
@@ -210,9 +215,9 @@ define backend_rules
 
 $(1)-cts: $(1)-scan
 	@$(STAGE) $$($(1)_DIR)/4_cts.odb $$($(1)_DIR)/logs/4_cts.log \
-	  $$($(1)_DIR)/3_3_scan.odb $(SCRIPTS)/clock_tree_$(2).tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl \
-	  $$($(1)_CTS_INPUTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
-	  env $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/clock_tree_$(2).tcl
+	  $$($(1)_DIR)/3_3_scan.odb $$($(1)_CTS_INPUTS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl \
+	  $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_BLOCK_VIEWS) -- \
+	  env $$($(1)_ENV) $$($(1)_CTS)
 
 $(1)-global-route: $(1)-cts
 	@$(STAGE) $$($(1)_DIR)/5_1_grt.odb $$($(1)_DIR)/logs/5_1_grt.log \

@@ -45,6 +45,20 @@ set min_clock_layer M4
 set report_path_count 40
 
 # clock tree
+set clock_leaf_registers 16
+set clock_leaf_span 20
+set clock_fanout 6
+set clock_branch_span 40
+set clock_reach 45
+set clock_trunk_reach 55
+set clock_region_gap 40
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set clock_group_gate_master ICGx8DC_ASAP7_75t_SL
+set clock_stage_delay 22
+set clock_gate_delay 30
+set clock_slew_goal 40
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 # The tree stage estimates clock wires at the platform's clock figures, with
@@ -75,7 +89,7 @@ set clock_cluster_size 12
 # of a BUFx12's energy for each edge, since the top's own shift slot drops
 # 1.59% against its 1.9% (run t13).
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
-set clock_delay_step 20
+set clock_delay_step 24
 set clock_balance_percentile 90
 set clock_balance_tolerance 10
 set clock_gate_master ICGx2_ASAP7_75t_R
