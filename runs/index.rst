@@ -629,3 +629,14 @@ tables across those runs.
      - 33,669
      - 4,501
      - `Release 1.1 from an empty build <release_1_1.rst>`__
+   * - t31
+     - powassan_rl
+     - tree stage only: the project's own tree (H trunk, group 4 by regions, one balance to the latest partition); ends 476.4 to 505.1 ps at SS on the estimate, 192 delay buffers; not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Top clock tree built to a budget <top_tree_t31.rst>`__

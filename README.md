@@ -43,6 +43,21 @@ over earlier runs' databases. The commits after `5d5e45d` change documents,
 records and the views' run name only. Release 1.0 (commit `a0daa39`,
 run t23) was not signed off and stays as it was released.
 
+## After release 1.1
+
+Release 1.1 stays the released design, built from its commit. On main the
+top's tree stage is the project's own script
+(`flow/scripts/clock_tree_top.py`): an H-shaped trunk to the partitions'
+gates, group 4's tree built by regions from the leaves up, and one balance
+of every clock end to the latest partition, derived in the specification's
+clock budget. At the tree stage (run t31, record `runs/top_tree_t31.rst`)
+every clock end lies at 476 to 505 ps after the `clk` pin at SS on the
+placement's estimate, against about 800 ps in release 1.1, and the clock
+power estimate falls from 9.3 to 2.3 mW. That tree has not yet been
+repaired, routed or signed off, and the ECO stages after routing were
+written for release 1.1's tree, so a `make signoff` of main is not signed
+off until it has run.
+
 ## Targets and results
 
 Measured in release run t30 (partition p12) at commit `5d5e45d` unless
