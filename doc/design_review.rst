@@ -266,3 +266,69 @@ boundary and the entry to and exit from test mode through it.
      - The clocking section describes the egress chains and gives run t25's
        branch table with the egress registers in a row of their own.
      - the branch table of run t25 (flat timing of the final netlists)
+
+The top's clock structure changed after release 1.1 (section "Clocking" of
+"Powassan-RL specification"), and the change was reviewed the same way from
+the specification alone, before any routed run of the new tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The balance takes each partition at its ``clk`` pin plus the view's
+       ``max_clock_tree_path``, which is the partition's latest register
+       (240.9 ps), while group 4's ends are register means. The partitions'
+       latest register stands 29.7 ps above their mean at SS and 26.1 ps at
+       FF (release 1.1's flat timing), so the top's registers land about 30
+       ps after the partitions' mean. Hold from a partition's output
+       register into the top then needs about 30 ps more delay than the
+       budget says, and setup into the partitions' inputs loses as much.
+     - high
+     - Open. The balance is to take the mean arrival of the partition's
+       boundary registers at each corner, written by the partition's flow
+       beside its views.
+     - the first routed run of the new tree (flat timing across the
+       boundaries at SS and FF)
+   * - 24
+     - The budget gives 5% OCV on both sides of a port path (49 ps at SS),
+       but a port path counts from the mean arrival and is derated on the
+       register's side alone, about 25 ps at SS and 16 ps at FF. Ports then
+       gain about 15 ps of hold at SS, not 30, and the expected hold buffer
+       count has no basis for "well under 4,500" (release 1.1 had 7,949).
+     - medium
+     - Open. The budget's port row and the hold buffer expectation are to
+       be restated from the tree stage's own repair count.
+     - the tree stage's hold repair of the next run, ``make hold-buffers``
+   * - 25
+     - The regions split at gaps over 40 um, so two registers at x = 79 um
+       form a fourth region. A scan hop between registers of different
+       regions shares the clock only down to group 4's gate (about 129 ps),
+       and keeps about 36 ps of OCV at SS and 23 ps at FF, not the 5 to 12
+       ps that the budget states for scan hops.
+     - low
+     - Open. The budget is to state the hops between regions, and the lone
+       leaf can join its nearest region.
+     - the hold ECO's endpoint table of the next routed run
+   * - 26
+     - The tree stage swaps every ICGx1 cell to the functional gate size, so
+       the review expected the partitions' gates to come out as ICGx2.
+     - low
+     - None needed: the floorplan stage makes the five group gates ICGx4
+       (ICGx8DC for group 4 at the tree stage), so no group gate is ICGx1
+       when the tree stage starts (run t31's scan database).
+     - run t31's tree stage log (FLW-0089 swaps 103 functional gates)
+   * - 27
+     - The budget's arrival figures do not add up: ``clk`` pins at 247 to
+       264 ps plus 240.9 ps give 488 to 505 ps, not 484 to 494, so the
+       target is about 505 ps. The gate and its stub take 32 to 35 ps in
+       release 1.1, not 20, and the trunk's halves are 197 and 187 um long.
+     - low
+     - Open. The figures are to be restated from the tree stage's log of
+       the next run.
+     - the next run's tree stage log
