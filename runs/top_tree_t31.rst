@@ -101,8 +101,21 @@ tree is expected near 2 to 2.5 mW against the limit of 6.0 mW.
      - 9.32 mW
      - 2.29 mW (round 3)
 
-Not done in this run: the tree stage's setup and hold repair, global
-routing, detailed routing, sign-off's extraction and the ECO stages of
+The whole tree stage (``make powassan_rl-cts`` at 8 threads, from the
+placement rebuilt for the changed settings) built the same tree, with the
+same slew line, and then repaired it. Its hold repair found 821 endpoints
+under the margin, against 1,797 at release 1.1's tree stage, and left the
+worst at -32.0 ps (from -121.7 ps, ``gen_counters[1].u_lane_counters.pkt_pass[23]``'s
+scan input)::
+
+  [INFO RSZ-0046] Found 821 endpoints with hold violations.
+      final |       0 |       1 |            0 |    +0.4% | -32.006 | -290.192 | gen_counters[1].u_lane_counters.pkt_pass[23]$_DFF_P_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Why the repair stopped there, and how many buffers it placed by class
+(``make hold-buffers``), was not read in this run.
+
+Not done in this run: global routing, detailed routing, sign-off's extraction and the ECO stages of
 release 1.1 on the new tree. The stage's hold buffer count, the mean
 arrival on sign-off's parasitics, the own clock slew check and the clock
 power in sign-off's report are therefore still open, and the ECO stages'
