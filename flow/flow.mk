@@ -190,11 +190,13 @@ powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 # ended with 389 gcells over capacity, all within 20 um of the west edge,
 # where the descriptor ports' hold buffers stand (runs/closure_t15.rst).
 # The partition's tree comes from the tree builder with its SRAMs hung on
-# afterwards; the top builds its own (flow/scripts/clock_tree_top.py).
+# afterwards; the top builds its own (flow/scripts/clock_tree_top.py), which
+# balances its ends against the mean clock arrival of the partition's
+# boundary registers, written beside the partition's views.
 rl_partition_CTS := $(OPENROAD) $(SCRIPTS)/clock_tree_partition.tcl
 rl_partition_CTS_INPUTS := $(SCRIPTS)/clock_tree_partition.tcl $(SCRIPTS)/macro_clock.tcl
 powassan_rl_CTS := $(OPENROAD_PYTHON) $(SCRIPTS)/clock_tree_top.py
-powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_tree_top.py
+powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_tree_top.py $(BUILD_ROOT)/rl_partition/rl_partition.SS.clock
 powassan_rl_GRT_ENV :=
 # The top's global routing leaves hold to the tree stage and the hold ECO
 # (flow/scripts/global_route_top.tcl); the partition's runs the shared script.

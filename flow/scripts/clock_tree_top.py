@@ -425,6 +425,15 @@ for entry in order[1:]:
     if location(entry[0])[0] - location(regions[-1][-1][0])[0] > region_gap:
         regions.append([])
     regions[-1].append(entry)
+# A region of fewer loads than a buffer's fanout joins its nearer neighbour,
+# so that no register is left on a branch of its own from group 4's gate.
+while len(regions) > 1 and min(len(region) for region in regions) < fanout:
+    k = min(range(len(regions)), key=lambda index: len(regions[index]))
+    left = location(regions[k][0][0])[0] - location(regions[k - 1][-1][0])[0] if k > 0 else math.inf
+    right = location(regions[k + 1][0][0])[0] - location(regions[k][-1][0])[0] if k + 1 < len(regions) else math.inf
+    other = k - 1 if left <= right else k + 1
+    regions[min(k, other)] = regions[min(k, other)] + regions[max(k, other)]
+    del regions[max(k, other)]
 region_pins = []
 for number, region in enumerate(regions):
     rx, ry = centre([location(pin) for pin, _ in region])
@@ -539,21 +548,22 @@ info(109, "clock cells by size: " + ", ".join(f"{name} {count}" for name, count 
 
 # one arrival for every clock end
 # An end is a cell that drives registers, at their mean arrival, or a
-# partition's clk pin plus the insertion delay of its view. Each early end
-# takes delay buffers, put as high in the tree as the ends below allow, so
-# that an early subtree takes one chain at its root.
-
-
-
+# partition's clk pin plus its boundary registers' mean arrival behind it.
+# Each early end takes delay buffers, put as high in the tree as the ends
+# below allow, so that an early subtree takes one chain at its root.
 insertion = {}
 for view in setting("blocks").split():
-    with open(f"{os.environ['BUILD_ROOT']}/{view}/{view}.SS.lib") as lib:
-        found = re.search(r'timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)',
-                          lib.read())
+    # the mean clock arrival of the partition's boundary registers behind its
+    # clk pin, written by the partition's abstract stage
+    name = f"{os.environ['BUILD_ROOT']}/{view}/{view}.SS.clock"
+    if not os.path.exists(name):
+        tcl(f"utl::error FLW 53 {{no clock arrival file {name} of the {view} view}}")
+    with open(name) as arrivals_file:
+        found = re.search(r"^mean_arrival_ps\s+([0-9.eE+-]+)\s*$", arrivals_file.read(), re.M)
     if found is None:
-        tcl(f"utl::error FLW 53 {{no max_clock_tree_path arc in the {view} view}}")
+        tcl(f"utl::error FLW 53 {{no mean_arrival_ps line in {name}}}")
     insertion[view] = float(found.group(1))
-    info(58, f"{view} view: insertion delay {insertion[view]:.1f} ps at SS")
+    info(58, f"{view} view: boundary registers' mean clock arrival {insertion[view]:.1f} ps at SS")
 
 
 def clock_ends():
