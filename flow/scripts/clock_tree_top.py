@@ -16,6 +16,11 @@ tcl("source $::env(FLOW_DIR)/scripts/corners.tcl")
 tcl("read_db $::env(BUILD_DIR)/3_3_scan.odb")
 tcl("read_sdc constraints/$level.flow.sdc")
 tcl("source $platform/setRC.tcl")
+# Clock wires are estimated on the layer that the router gives them, not at
+# the platform's 51 ohm/um: at that figure the repeaters to the edge regions
+# took 36 to 39 ps a stage at SS and 28 at FF, and the balance put delay
+# where the routed wires don't have it.
+tcl("set_wire_rc -clock -layer $clock_wire_layer")
 tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer")
 tcl("set_dont_use $dont_use_cells")
 tcl("buffer_ports -inputs -outputs")
@@ -73,6 +78,31 @@ tcl("""proc pin_properties {names property} {
 }""")
 
 
+# The late arrival of a clock's rising edge at each corner, from the timer's
+# clock paths at the pin: the core clock's, or the APB clock's on its own tree.
+tcl("""proc corner_arrivals {names} {
+  sta::worst_slack_cmd max
+  set values {}
+  foreach name $names {
+    set times [dict create]
+    set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\\S+ (\\S+) \\S+ (\\S+) \\^ \\(clock prop} [$path tag] -> corner clock]} continue
+      if {$clock ni {clk pclk} || [catch {sta::time_sta_ui [$path arrival]} time]} continue
+      if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+        dict set times $corner $time
+      }
+    }
+    $paths finish
+    foreach corner {SS FF} {
+      lappend values [expr {[dict exists $times $corner] ? [dict get $times $corner] : "nan"}]
+    }
+  }
+  return $values
+}""")
+
+
 def tcl_list(names):
     return "{" + " ".join("{" + name + "}" for name in names) + "}"
 
@@ -86,6 +116,15 @@ def arrivals(iterms):
     if not names:
         return []
     return [float(value) for value in tcl(f"pin_properties {tcl_list(names)} arrival_max_rise").split()]
+
+
+def corner_times(iterms):
+    # (SS, FF) late arrivals of each pin
+    names = [pin_name(iterm) for iterm in iterms]
+    if not names:
+        return []
+    values = [float(value) for value in tcl(f"corner_arrivals {tcl_list(names)}").split()]
+    return list(zip(values[0::2], values[1::2]))
 
 
 def slews(iterms):
@@ -551,22 +590,29 @@ info(109, "clock cells by size: " + ", ".join(f"{name} {count}" for name, count 
 # partition's clk pin plus its boundary registers' mean arrival behind it.
 # Each early end takes delay buffers, put as high in the tree as the ends
 # below allow, so that an early subtree takes one chain at its root.
+CORNERS = ("SS", "FF")
 insertion = {}
 for view in setting("blocks").split():
     # the mean clock arrival of the partition's boundary registers behind its
-    # clk pin, written by the partition's abstract stage
-    name = f"{os.environ['BUILD_ROOT']}/{view}/{view}.SS.clock"
-    if not os.path.exists(name):
-        tcl(f"utl::error FLW 53 {{no clock arrival file {name} of the {view} view}}")
-    with open(name) as arrivals_file:
-        found = re.search(r"^mean_arrival_ps\s+([0-9.eE+-]+)\s*$", arrivals_file.read(), re.M)
-    if found is None:
-        tcl(f"utl::error FLW 53 {{no mean_arrival_ps line in {name}}}")
-    insertion[view] = float(found.group(1))
-    info(58, f"{view} view: boundary registers' mean clock arrival {insertion[view]:.1f} ps at SS")
+    # clk pin at each corner, written by the partition's abstract stage
+    insertion[view] = []
+    for corner in CORNERS:
+        name = f"{os.environ['BUILD_ROOT']}/{view}/{view}.{corner}.clock"
+        if not os.path.exists(name):
+            tcl(f"utl::error FLW 53 {{no clock arrival file {name} of the {view} view}}")
+        with open(name) as arrivals_file:
+            found = re.search(r"^mean_arrival_ps\s+([0-9.eE+-]+)\s*$", arrivals_file.read(), re.M)
+        if found is None:
+            tcl(f"utl::error FLW 53 {{no mean_arrival_ps line in {name}}}")
+        insertion[view].append(float(found.group(1)))
+    info(58, f"{view} view: boundary registers' mean clock arrival " +
+         ", ".join(f"{value:.1f} ps at {corner}" for corner, value in zip(CORNERS, insertion[view])))
+delay_steps = (delay_step, float(setting("clock_delay_step_fast")))
+delay_prefix = "clkbal"
 
 
-def clock_ends():
+def clock_ends(parasitics="placement"):
+    # (pin, (SS, FF)) for every end
     ends = []
     registers = []
     for inst in block.getInsts():
@@ -583,21 +629,21 @@ def clock_ends():
                  and not iterm.getInst().getMaster().isBlock()
                  and not iterm.getInst().getMaster().getName().startswith("ICG")]
         if loads:
-            ends.append((input_pin(inst), loads, 0.0))
+            ends.append((input_pin(inst), loads, None))
             registers += loads
-    tcl("estimate_parasitics -placement")
+    tcl(f"estimate_parasitics -{parasitics}")
     pins = [end[0] for end in ends if not end[1]]
-    values = dict(zip([pin_name(pin) for pin in pins], arrivals(pins)))
-    values.update(zip([pin_name(pin) for pin in registers], arrivals(registers)))
+    values = dict(zip([pin_name(pin) for pin in pins], corner_times(pins)))
+    values.update(zip([pin_name(pin) for pin in registers], corner_times(registers)))
     result = []
     ends = [end for end in ends if path_to_root(end[0]) is not None]
     for pin, loads, extra in ends:
         if loads:
-            times = [values[pin_name(load)] for load in loads if not math.isnan(values[pin_name(load)])]
+            times = [values[pin_name(load)] for load in loads if not any(math.isnan(t) for t in values[pin_name(load)])]
             if times:
-                result.append((pin, sum(times) / len(times)))
-        elif not math.isnan(values[pin_name(pin)]):
-            result.append((pin, values[pin_name(pin)] + extra))
+                result.append((pin, tuple(sum(t[k] for t in times) / len(times) for k in range(len(CORNERS)))))
+        elif not any(math.isnan(t) for t in values[pin_name(pin)]):
+            result.append((pin, tuple(t + e for t, e in zip(values[pin_name(pin)], extra))))
     return result
 
 
@@ -615,28 +661,57 @@ def path_to_root(pin):
         path.append(pin)
 
 
-def balance(target, prefix, first=False):
-    ends = clock_ends()
+def stages_wanted(arrival, target, first):
+    # Delay stages that bring an end to the target, negative where it is
+    # late. One kind of stage can't meet both corners where the path above
+    # differs in its mix of wire and cell delay, so each end takes the mean
+    # of what the two corners ask for.
+    asks = [(goal - time) / step for goal, time, step in zip(target, arrival, delay_steps)]
+    wanted = sum(asks) / len(asks)
+    if abs(wanted) * delay_steps[0] <= tolerance:
+        return 0
+    return int(math.floor(wanted)) if first else int(round(wanted))
+
+
+def balance(target, prefix, first=False, parasitics="placement", remove=False):
+    # Early ends take delay stages as high in the tree as the ends below
+    # allow. With remove, late ends lose delay stages of earlier rounds
+    # where every end below is late by as many.
+    ends = clock_ends(parasitics)
     least = {}
+    most = {}
     paths = []
     for pin, arrival in ends:
         path = path_to_root(pin)
         if path is None:
             continue
-        deficit = target - arrival
-        count = (int(deficit // delay_step) if first else int(round(deficit / delay_step))) if deficit > tolerance else 0
+        count = stages_wanted(arrival, target, first)
         paths.append(path)
         for iterm in path:
             key = pin_name(iterm)
             least[key] = min(least.get(key, count), count)
+            most[key] = max(most.get(key, count), count)
+    removals = []
+    if remove:
+        chosen = set()
+        for path in paths:
+            removed_above = 0
+            for iterm in path:
+                inst = iterm.getInst()
+                if inst.getName() in chosen:
+                    removed_above += 1
+                elif inst.getName().startswith(delay_prefix) and most[pin_name(iterm)] + removed_above <= -1:
+                    chosen.add(inst.getName())
+                    removals.append(inst)
+                    removed_above += 1
     added = 0
     done = set()
     for path in paths:
         above = 0
         for iterm in path:
             key = pin_name(iterm)
-            count = least[key] - above
-            above = least[key]
+            count = max(0, least[key]) - above
+            above = max(0, least[key])
             if count < 1 or key in done:
                 continue
             done.add(key)
@@ -647,38 +722,59 @@ def balance(target, prefix, first=False):
                 _, feed = new_buffer(delay_buffer, prefix, x, y + (k + 1) * 0.27 * micron, feed)
                 added += 1
             iterm.connect(feed)
-    values = sorted(arrival for _, arrival in ends)
-    return values, added
+    for inst in removals:
+        # the stage's loads move to its input net
+        feed = inst.findITerm("A").getNet()
+        net = inst.findITerm("Y").getNet()
+        for iterm in [iterm for iterm in net.getITerms() if iterm.getInst().getName() != inst.getName()]:
+            iterm.disconnect()
+            iterm.connect(feed)
+        odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+    return ends, added, len(removals)
 
 
-def summary(values):
-    last = len(values) - 1
-    return (f"{len(values)} ends at {values[0]:.1f} to {values[-1]:.1f} ps (10% {values[int(0.1 * last)]:.1f}, "
-            f"median {values[last // 2]:.1f}, 90% {values[int(0.9 * last)]:.1f})")
+def summary(ends):
+    text = []
+    last = len(ends) - 1
+    for k, corner in enumerate(CORNERS):
+        values = sorted(arrival[k] for _, arrival in ends)
+        text.append(f"{corner} {values[0]:.1f} to {values[-1]:.1f} ps (10% {values[int(0.1 * last)]:.1f}, "
+                    f"median {values[last // 2]:.1f}, 90% {values[int(0.9 * last)]:.1f})")
+    return f"{len(ends)} ends at " + "; ".join(text)
+
+
+def partitions_target(ends):
+    # each corner's latest partition end
+    partition_ends = [arrival for pin, arrival in ends if pin.getInst().getMaster().getName() in insertion]
+    return tuple(max(arrival[k] for arrival in partition_ends) for k in range(len(CORNERS)))
+
+
+def write_ends(ends, name):
+    with open(os.path.join(os.environ["REPORTS_DIR"], name), "w") as report:
+        report.write("end\tcell\tx\ty\tregisters\t" + "\t".join(f"arrival_{c.lower()}" for c in CORNERS) + "\n")
+        for pin, arrival in ends:
+            x, y = location(pin)
+            net = output_net(pin.getInst()) if pin.getInst().getMaster().getName() not in insertion else None
+            count = len(sinks_of(net)) if net is not None else 0
+            report.write(f"{pin_name(pin)}\t{pin.getInst().getMaster().getName()}\t{x / micron:.1f}"
+                         f"\t{y / micron:.1f}\t{count}\t" + "\t".join(f"{a:.1f}" for a in arrival) + "\n")
 
 
 ends = clock_ends()
-with open(os.path.join(os.environ["REPORTS_DIR"], "4_clock_ends.tsv"), "w") as report:
-    report.write("end\tcell\tx\ty\tregisters\tarrival_ss\n")
-    for pin, arrival in ends:
-        x, y = location(pin)
-        net = output_net(pin.getInst()) if pin.getInst().getMaster().getName() not in insertion else None
-        count = len(sinks_of(net)) if net is not None else 0
-        report.write(f"{pin_name(pin)}\t{pin.getInst().getMaster().getName()}\t{x / micron:.1f}\t{y / micron:.1f}"
-                     f"\t{count}\t{arrival:.1f}\n")
-partition_ends = [arrival for pin, arrival in ends if pin.getInst().getMaster().getName() in insertion]
-register_ends = sorted(arrival for pin, arrival in ends if pin.getInst().getMaster().getName() not in insertion)
-target = max(partition_ends + [register_ends[int(0.95 * (len(register_ends) - 1))]])
-info(106, f"before the balance: {summary(sorted(a for _, a in ends))}; partitions {min(partition_ends):.1f} to "
-     f"{max(partition_ends):.1f} ps; target {target:.1f} ps")
+write_ends(ends, "4_clock_ends_start.tsv")
+target = partitions_target(ends)
+info(106, f"before the balance: {summary(ends)}; target " +
+     ", ".join(f"{t:.1f} ps at {c}" for c, t in zip(CORNERS, target)))
 total = 0
 for round_number in range(3):
-    values, added = balance(target, f"clkbal{round_number}", round_number == 0)
+    ends, added, _ = balance(target, f"{delay_prefix}{round_number}", round_number == 0)
     total += added
     tcl("detailed_placement")
-    info(107, f"balance round {round_number}: {summary(values)}, {added} delay buffers")
-values, _ = balance(float("-inf"), "clkcheck")
-info(48, f"{total} delay buffers; {summary(values)}")
+    info(107, f"balance round {round_number} from {summary(ends)}: {added} delay buffers")
+ends = clock_ends()
+write_ends(ends, "4_clock_ends.tsv")
+info(48, f"{total} delay buffers; {summary(ends)}")
 
 # select registers on the latest gate's clock net
 # Register k drives gate k's enable, which the gate's latch takes while its
@@ -715,7 +811,7 @@ apb_mean = sum(apb_times) / len(apb_times)
 mux_arrival = arrivals([mux_output])[0]
 behind = apb_mean - mux_arrival + gate_delay
 tcl("unset_case_analysis [get_ports test_mode]")
-wanted = target - behind
+wanted = target[0] - behind
 pin_x, pin_y = location(test_pin)
 candidates = [gate4_net] + [inst.findITerm("Y").getNet() for inst in tree_buffers(gate4_net)]
 drivers = [[iterm for iterm in net.getITerms() if iterm.isOutputSignal()][0] for net in candidates]
@@ -739,6 +835,36 @@ info(60, f"{len(apb_times)} APB registers at {apb_times[0]:.1f} to {apb_times[-1
      f"{apb_mean:.1f}), {behind:.1f} ps behind the mux's test input; it joins {best[0].getName()} "
      f"(estimate {best[1]:.1f} ps for {wanted:.1f} ps) with {delays} delay buffers")
 tcl("detailed_placement")
+
+# balance on global routes
+# The placement's estimate gave group 4's delay chains and short branch nets
+# about 40 ps less at SS than sign-off's extraction of the routed tree, whose
+# centre then stood 50 ps after the edge regions (run t32); the global
+# routes' parasitics read the same shape. The tree is therefore routed
+# globally here and balanced again on those parasitics, where a late end
+# also gives back delay stages of the rounds above.
+route_rounds = int(setting("clock_route_balance_rounds"))
+if route_rounds:
+    tcl("set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment")
+    tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
+    tcl("pin_access")
+    tcl("global_route -congestion_iterations 30")
+    ends = clock_ends("global_routing")
+    write_ends(ends, "4_clock_ends_routed_start.tsv")
+    target = partitions_target(ends)
+    info(152, f"on global routes: {summary(ends)}; target " +
+         ", ".join(f"{t:.1f} ps at {c}" for c, t in zip(CORNERS, target)))
+    for round_number in range(route_rounds):
+        tcl("global_route -start_incremental")
+        ends, added, removed = balance(target, f"{delay_prefix}r{round_number}", parasitics="global_routing",
+                                       remove=True)
+        tcl("detailed_placement")
+        tcl("global_route -end_incremental")
+        info(153, f"routed balance round {round_number} from {summary(ends)}: {added} delay buffers added, "
+             f"{removed} removed")
+    ends = clock_ends("global_routing")
+    write_ends(ends, "4_clock_ends_routed.tsv")
+    info(154, f"on global routes after the balance: {summary(ends)}")
 
 # the clock network stays where it was balanced
 # Every buffer and gate that drives a clock net is firm, so that the hold
@@ -778,6 +904,10 @@ if os.environ.get("CLOCK_TREE_ONLY"):
     raise SystemExit(0)
 
 # repair
+# on the placement's estimate: on the global routes' parasitics, repair_design
+# had repaired no net of 22,711 after 8 minutes (run t33's first trial), and
+# sign-off's slacks give the hold ECO what the estimate misses
+tcl("estimate_parasitics -placement")
 tcl("repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length")
 tcl("repair_timing -setup -repair_tns 100")
 tcl("repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent")

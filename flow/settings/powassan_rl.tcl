@@ -90,6 +90,11 @@ set clock_cluster_size 12
 # 1.59% against its 1.9% (run t13).
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 24
+# The same BUFx4 stage takes about 14 ps at FF. The top's tree balances each
+# end at both corners by the mean of the stages that each corner asks for.
+set clock_delay_step_fast 14
+# Rounds of the balance on the tree stage's own global routes
+set clock_route_balance_rounds 2
 set clock_balance_percentile 90
 set clock_balance_tolerance 10
 set clock_gate_master ICGx2_ASAP7_75t_R
