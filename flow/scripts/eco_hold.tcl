@@ -11,12 +11,15 @@
 # the input database.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/eco_common.tcl
-# ECO_INPUT names the routed database it starts from (the setup ECO's
-# 6_setup, or the first hold ECO's 6_eco).
+# ECO_INPUT names the routed database it starts from (6_final, or the first
+# hold ECO's 6_eco).
 set final $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
 # ECO_OUTPUT names the database it writes (6_eco, or 6_eco2 for the pass
 # on the first one's result).
 set eco $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
+# New cells and nets take the pass's name (eco for 6_eco, eco2 for 6_eco2),
+# so that a later pass never reuses a name of an earlier one.
+regsub {^[0-9]+_} [file tail $eco] {} pass
 set signoff_run $::env(ECO_SIGNOFF)
 set target $::env(ECO_HOLD_TARGET)
 # The chains are of BUFx2 (R), about 9 ps a stage at FF beside the pin, and
@@ -311,13 +314,13 @@ foreach entry $slow_nets {
       incr sum_x $x
       incr sum_y $y
     }
-    set name eco_split_$split_count
+    set name ${pass}_split_$split_count
     incr split_count
     set copy [odb::dbInst_create $block $master $name]
     $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $feed
-    set copy_net [odb::dbNet_create $block eco_split_net_$name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
     [$copy findITerm Y] connect $copy_net
     foreach iterm $group {
       $iterm disconnect
@@ -518,7 +521,7 @@ dict for {candidate counts} $plan {
 # buffer chains
 set unchanged {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_split_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pass}_split_* [$inst getName]]} {
     lappend unchanged $inst
   }
 }
@@ -539,7 +542,7 @@ dict for {pin counts} $plan {
   lassign $counts slow_count fast_count
   foreach chain_cell [concat [lrepeat $slow_count $cell] [lrepeat $fast_count $fast_cell]] {
     insert_buffer -buffer_cell $chain_cell -load_pins $sta_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      -buffer_name ${pass}_hold_$added -net_name ${pass}_hold_net_$added
     incr added
   }
 }
