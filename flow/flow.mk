@@ -196,7 +196,8 @@ powassan_rl_GDS := $(CELL_GDS) $(BUILD_ROOT)/rl_partition/6_final.gds
 rl_partition_CTS := $(OPENROAD) $(SCRIPTS)/clock_tree_partition.tcl
 rl_partition_CTS_INPUTS := $(SCRIPTS)/clock_tree_partition.tcl $(SCRIPTS)/macro_clock.tcl
 powassan_rl_CTS := $(OPENROAD_PYTHON) $(SCRIPTS)/clock_tree_top.py
-powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_tree_top.py $(BUILD_ROOT)/rl_partition/rl_partition.SS.clock
+powassan_rl_CTS_INPUTS := $(SCRIPTS)/clock_tree_top.py $(BUILD_ROOT)/rl_partition/rl_partition.SS.clock \
+  $(BUILD_ROOT)/rl_partition/rl_partition.FF.clock
 powassan_rl_GRT_ENV :=
 # The top's global routing leaves hold to the tree stage and the hold ECO
 # (flow/scripts/global_route_top.tcl); the partition's runs the shared script.
@@ -249,136 +250,56 @@ $(eval $(call backend_rules,powassan_rl,top))
 
 powassan_rl-gds: rl_partition-gds
 
-# clock and hold ECOs of the top
+# hold ECOs of the top
 # Sign-off's timing of the routed top (its own folder, the database named by
-# -D final=6_final) gives the extracted parasitics on which the clock ECO
-# balances the clock ends again (flow/scripts/eco_clock.tcl, 6_clk). Sign-off's
-# timing of that database gives the setup ECO its parasitics, for repair by
-# cell sizing and threshold swaps alone (flow/scripts/eco_setup.tcl, 6_setup).
-# Sign-off's timing of that one then gives every endpoint's slack in every
-# mode and corner, and the hold ECO puts delay buffers on the shortest paths
-# of those still short of hold, where the setup slack on its parasitics
-# leaves room, and routes them (flow/scripts/eco_hold.tcl, 6_eco). The
-# routing of its buffers moves some untouched paths by up to 14 ps (run
-# t25: u_read_pointer_sync.stage[11] into read_gray_seen[11], +13.2 to -1.4
-# ps at FF through an RVT clock buffer's slower input edge), so sign-off's
-# timing of 6_eco gives the clock slew ECO its parasitics: the clock nets
-# whose pins the project's own check would read slow take local repairs
-# that leave the balance as it is (flow/scripts/eco_slew.tcl, 6_slew). Sign-off's
-# timing of 6_slew gives a second pass of the hold ECO the endpoints under
-# ECO_HOLD_TARGET ps, whose clocks the slew repairs moved (6_hold2), and
-# sign-off's timing of that one gives a last pass the endpoints still under
-# ECO_LAST_HOLD_TARGET ps (6_eco2, the top's final database): the routing of
-# trial t28's second pass, at 3 ps, moved two scan hops by up to 5.3 ps.
-ECO_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.route
-CLOCK_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.clock
-SETUP_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.setup
-HOLD_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.hold
-SLEW_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.slew
-HOLD2_TIMING_DIR := $(BUILD_ROOT)/signoff/powassan_rl.hold2
+# -D final=6_final) gives every endpoint's slack in every mode and corner,
+# and the hold ECO puts delay buffers on the shortest paths of those still
+# short of ECO_HOLD_TARGET ps of hold, where the setup slack on its
+# parasitics leaves room, and routes them (flow/scripts/eco_hold.tcl, 6_eco).
+# The routing of its buffers moves some untouched paths by a few ps, so
+# sign-off's timing of 6_eco gives a last pass the endpoints still under
+# ECO_LAST_HOLD_TARGET ps (6_eco2, the top's final database). That pass also
+# keeps hold from the partitions' pins ECO_BOUNDARY_MARGIN ps above its
+# target, for the flat timing of both levels (run t25: 8.1 ps less hold
+# there than sign-off's on the views), and brings the endpoints under
+# ECO_LAST_SETUP_TARGET ps of setup at SS back to it by threshold swaps on
+# their worst paths.
 ECO_HOLD_TARGET ?= 8
 ECO_LAST_HOLD_TARGET ?= 3
-# The passes after the clock slew ECO also keep hold from the partitions'
-# pins ECO_BOUNDARY_MARGIN ps above their target, for the flat timing of both
-# levels (run t25: 8.1 ps less hold there than sign-off's on the views).
 ECO_BOUNDARY_MARGIN ?= 10
-# They also bring the endpoints under ECO_LAST_SETUP_TARGET ps of setup at SS
-# back to it by threshold swaps on their worst paths, since the clock slew
-# ECO moves the ends below the nets it mends.
 ECO_LAST_SETUP_TARGET ?= 8
-CLOCK_ECO_INPUTS := $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/macro_clock.tcl $(SCRIPTS)/corners.tcl
-SETUP_ECO_INPUTS := $(SCRIPTS)/eco_setup.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/clock_repair.tcl $(SCRIPTS)/corners.tcl
 ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
-SLEW_ECO_INPUTS := $(SCRIPTS)/eco_slew.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/clock_network.tcl $(SCRIPTS)/corners.tcl
-.PHONY: powassan_rl-route-timing powassan_rl-clock-eco powassan_rl-clock-timing powassan_rl-setup-eco \
-  powassan_rl-setup-timing powassan_rl-eco powassan_rl-hold-timing powassan_rl-slew-eco powassan_rl-slew-timing \
-  powassan_rl-hold2 powassan_rl-hold2-timing powassan_rl-eco2
-powassan_rl-route-timing: powassan_rl-final sram-views
-	@$(STAGE) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR).log \
-	  $(powassan_rl_DIR)/6_final.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
-	  $(powassan_rl_BLOCK_VIEWS) -- \
-	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_final -j $(SIGNOFF_CORES) --only slack --out $(ECO_TIMING_DIR); \
-	    cp $(ECO_TIMING_DIR)/report.json $(ECO_TIMING_DIR).json'
 
-powassan_rl-clock-eco: powassan_rl-route-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_clk.odb $(powassan_rl_DIR)/logs/6_clk.log \
-	  $(powassan_rl_DIR)/6_final.odb $(CLOCK_ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(powassan_rl_BLOCK_VIEWS) $(ECO_TIMING_DIR).json $(ECO_TIMING_DIR)/parasitics/SS.spef $(ECO_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_SIGNOFF=$(ECO_TIMING_DIR) $(OPENROAD) $(SCRIPTS)/eco_clock.tcl
+# sign-off's timing of a database of the top, in a folder of its own
+# $(1) is the target's name, $(2) the database, $(3) the folder's suffix, $(4) what it needs first
+define eco_timing_rules
+.PHONY: powassan_rl-$(1)
+powassan_rl-$(1): $(4)
+	@$$(STAGE) $$(BUILD_ROOT)/signoff/powassan_rl.$(3).json $$(BUILD_ROOT)/signoff/powassan_rl.$(3).log \
+	  $$(powassan_rl_DIR)/$(2).odb $$(wildcard constraints/powassan_rl.*.sdc) $$(wildcard signoff/powassan_rl*.toml) \
+	  $$(powassan_rl_BLOCK_VIEWS) -- \
+	  sh -c 'signoff run signoff/powassan_rl.toml -D final=$(2) -j $$(SIGNOFF_CORES) --only slack --out $$(BUILD_ROOT)/signoff/powassan_rl.$(3); \
+	    cp $$(BUILD_ROOT)/signoff/powassan_rl.$(3)/report.json $$(BUILD_ROOT)/signoff/powassan_rl.$(3).json'
+endef
 
-powassan_rl-clock-timing: powassan_rl-clock-eco
-	@$(STAGE) $(CLOCK_TIMING_DIR).json $(CLOCK_TIMING_DIR).log \
-	  $(powassan_rl_DIR)/6_clk.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
-	  $(powassan_rl_BLOCK_VIEWS) -- \
-	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_clk -j $(SIGNOFF_CORES) --only slack --out $(CLOCK_TIMING_DIR); \
-	    cp $(CLOCK_TIMING_DIR)/report.json $(CLOCK_TIMING_DIR).json'
+# a hold ECO pass
+# $(1) is the target and output's name, $(2) the input database, $(3) the timing folder's suffix, $(4) the pass's settings
+define hold_eco_rules
+.PHONY: powassan_rl-$(1)
+powassan_rl-$(1): powassan_rl-$(3)-timing
+	@$$(STAGE) $$(powassan_rl_DIR)/6_$(1).odb $$(powassan_rl_DIR)/logs/6_$(1).log \
+	  $$(powassan_rl_DIR)/$(2).odb $$(ECO_INPUTS) $$(LOAD_INPUTS) $$(powassan_rl_SETTINGS) $$(powassan_rl_SDC) \
+	  $$(BUILD_ROOT)/signoff/powassan_rl.$(3).json $$$$(ls $$(BUILD_ROOT)/signoff/powassan_rl.$(3)/timing/*/*/sta.tsv) \
+	  $$(BUILD_ROOT)/signoff/powassan_rl.$(3)/parasitics/SS.spef $$(BUILD_ROOT)/signoff/powassan_rl.$(3)/parasitics/FF.spef -- \
+	  env $$(powassan_rl_ENV) ECO_INPUT=$(2) ECO_OUTPUT=6_$(1) ECO_SIGNOFF=$$(BUILD_ROOT)/signoff/powassan_rl.$(3) $(4) \
+	  $$(OPENROAD) $$(SCRIPTS)/eco_hold.tcl
+endef
 
-powassan_rl-setup-eco: powassan_rl-clock-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_setup.odb $(powassan_rl_DIR)/logs/6_setup.log \
-	  $(powassan_rl_DIR)/6_clk.odb $(SETUP_ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(CLOCK_TIMING_DIR).json $(CLOCK_TIMING_DIR)/parasitics/SS.spef $(CLOCK_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_SIGNOFF=$(CLOCK_TIMING_DIR) $(OPENROAD) $(SCRIPTS)/eco_setup.tcl
-
-powassan_rl-setup-timing: powassan_rl-setup-eco
-	@$(STAGE) $(SETUP_TIMING_DIR).json $(SETUP_TIMING_DIR).log \
-	  $(powassan_rl_DIR)/6_setup.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
-	  $(powassan_rl_BLOCK_VIEWS) -- \
-	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_setup -j $(SIGNOFF_CORES) --only slack --out $(SETUP_TIMING_DIR); \
-	    cp $(SETUP_TIMING_DIR)/report.json $(SETUP_TIMING_DIR).json'
-
-powassan_rl-eco: powassan_rl-setup-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_eco.odb $(powassan_rl_DIR)/logs/6_eco.log \
-	  $(powassan_rl_DIR)/6_setup.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(SETUP_TIMING_DIR).json $$(ls $(SETUP_TIMING_DIR)/timing/*/*/sta.tsv) \
-	  $(SETUP_TIMING_DIR)/parasitics/SS.spef $(SETUP_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_INPUT=6_setup ECO_SIGNOFF=$(SETUP_TIMING_DIR) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	  $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
-
-powassan_rl-hold-timing: powassan_rl-eco
-	@$(STAGE) $(HOLD_TIMING_DIR).json $(HOLD_TIMING_DIR).log \
-	  $(powassan_rl_DIR)/6_eco.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
-	  $(powassan_rl_BLOCK_VIEWS) -- \
-	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_eco -j $(SIGNOFF_CORES) --only slack --out $(HOLD_TIMING_DIR); \
-	    cp $(HOLD_TIMING_DIR)/report.json $(HOLD_TIMING_DIR).json'
-
-powassan_rl-slew-eco: powassan_rl-hold-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_slew.odb $(powassan_rl_DIR)/logs/6_slew.log \
-	  $(powassan_rl_DIR)/6_eco.odb $(SLEW_ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(powassan_rl_BLOCK_VIEWS) $(HOLD_TIMING_DIR).json $(HOLD_TIMING_DIR)/parasitics/SS.spef $(HOLD_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_INPUT=6_eco ECO_OUTPUT=6_slew ECO_SIGNOFF=$(HOLD_TIMING_DIR) \
-	  $(OPENROAD) $(SCRIPTS)/eco_slew.tcl
-
-powassan_rl-slew-timing: powassan_rl-slew-eco
-	@$(STAGE) $(SLEW_TIMING_DIR).json $(SLEW_TIMING_DIR).log \
-	  $(powassan_rl_DIR)/6_slew.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
-	  $(powassan_rl_BLOCK_VIEWS) -- \
-	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_slew -j $(SIGNOFF_CORES) --only slack --out $(SLEW_TIMING_DIR); \
-	    cp $(SLEW_TIMING_DIR)/report.json $(SLEW_TIMING_DIR).json'
-
-powassan_rl-hold2: powassan_rl-slew-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_hold2.odb $(powassan_rl_DIR)/logs/6_hold2.log \
-	  $(powassan_rl_DIR)/6_slew.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(SLEW_TIMING_DIR).json $$(ls $(SLEW_TIMING_DIR)/timing/*/*/sta.tsv) \
-	  $(SLEW_TIMING_DIR)/parasitics/SS.spef $(SLEW_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_INPUT=6_slew ECO_OUTPUT=6_hold2 ECO_SIGNOFF=$(SLEW_TIMING_DIR) \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) \
-	  ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET) $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
-
-powassan_rl-hold2-timing: powassan_rl-hold2
-	@$(STAGE) $(HOLD2_TIMING_DIR).json $(HOLD2_TIMING_DIR).log \
-	  $(powassan_rl_DIR)/6_hold2.odb $(wildcard constraints/powassan_rl.*.sdc) $(wildcard signoff/powassan_rl*.toml) \
-	  $(powassan_rl_BLOCK_VIEWS) -- \
-	  sh -c 'signoff run signoff/powassan_rl.toml -D final=6_hold2 -j $(SIGNOFF_CORES) --only slack --out $(HOLD2_TIMING_DIR); \
-	    cp $(HOLD2_TIMING_DIR)/report.json $(HOLD2_TIMING_DIR).json'
-
-powassan_rl-eco2: powassan_rl-hold2-timing
-	@$(STAGE) $(powassan_rl_DIR)/6_eco2.odb $(powassan_rl_DIR)/logs/6_eco2.log \
-	  $(powassan_rl_DIR)/6_hold2.odb $(ECO_INPUTS) $(LOAD_INPUTS) $(powassan_rl_SETTINGS) $(powassan_rl_SDC) \
-	  $(HOLD2_TIMING_DIR).json $$(ls $(HOLD2_TIMING_DIR)/timing/*/*/sta.tsv) \
-	  $(HOLD2_TIMING_DIR)/parasitics/SS.spef $(HOLD2_TIMING_DIR)/parasitics/FF.spef -- \
-	  env $(powassan_rl_ENV) ECO_INPUT=6_hold2 ECO_OUTPUT=6_eco2 ECO_SIGNOFF=$(HOLD2_TIMING_DIR) \
-	  ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) \
-	  ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET) $(OPENROAD) $(SCRIPTS)/eco_hold.tcl
+$(eval $(call eco_timing_rules,route-timing,6_final,route,powassan_rl-final sram-views))
+$(eval $(call hold_eco_rules,eco,6_final,route,ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
+$(eval $(call eco_timing_rules,hold-timing,6_eco,hold,powassan_rl-eco))
+$(eval $(call hold_eco_rules,eco2,6_eco,hold,ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) \
+  ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET)))
 
 # hand-off views (flow/views.mk, included below)
 VIEWS_DIR := $(BUILD_ROOT)/views

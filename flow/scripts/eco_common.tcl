@@ -1,5 +1,4 @@
-# Procedures shared by the ECOs on the routed top (eco_clock.tcl,
-# eco_setup.tcl, eco_hold.tcl)
+# Procedures of the hold ECO on the routed top (eco_hold.tcl)
 
 # The fill cells of every threshold flavour.
 proc eco_fillers {} {

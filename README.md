@@ -112,7 +112,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-place` | the partition from RTL to its routed abstract (clock tree, routing, fill and its LEF and Liberty views), then the top from RTL through detailed placement; it takes hours |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS (`make rl_partition-abstract` writes its LEF and Liberty views) |
-| `make powassan_rl-gds` | the top through clock tree, global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the clock ECO on its parasitics, sign-off's timing again, the setup ECO (sizing and threshold swaps, the egress clock chains' thresholds first) on those parasitics, sign-off's timing of its result, the hold ECO on those slacks, sign-off's timing and the clock slew ECO on its parasitics, then two more hold ECO passes (with threshold swaps for setup), each on sign-off's timing of the one before, and GDS (`flow/scripts/eco_clock.tcl`, `eco_setup.tcl`, `eco_hold.tcl`, `eco_slew.tcl`) |
+| `make powassan_rl-gds` | the top through its own clock tree (`flow/scripts/clock_tree_top.py`), global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the hold ECO on its slacks, sign-off's timing of its result and a last hold ECO pass (with threshold swaps for setup) on those, and GDS (`flow/scripts/eco_hold.tcl`) |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay |
 | `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours, and with `SIGNOFF_RECORD=1` the level runs write their figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
