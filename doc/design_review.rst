@@ -290,11 +290,15 @@ the specification alone, before any routed run of the new tree.
        register into the top then needs about 30 ps more delay than the
        budget says, and setup into the partitions' inputs loses as much.
      - high
-     - Open. The balance is to take the mean arrival of the partition's
-       boundary registers at each corner, written by the partition's flow
-       beside its views.
-     - the first routed run of the new tree (flat timing across the
-       boundaries at SS and FF)
+     - Fixed at the tree stage. The partition's abstract stage writes the
+       mean clock arrival of its boundary registers (those that a data
+       input reaches, or that reach a data output, through logic alone)
+       beside each view: 223.5 ps at SS and 140.5 ps at FF for 270
+       registers, against the view's 240.9 and 158.5 ps. The top's tree
+       balances to it at both corners (run t32: the target fell from 493.9
+       to 476.5 ps at SS on the same estimate).
+     - tree stage of runs t32 and t33; flat timing across the boundaries
+       not yet run on the new tree
    * - 24
      - The budget gives 5% OCV on both sides of a port path (49 ps at SS),
        but a port path counts from the mean arrival and is derated on the
@@ -302,9 +306,16 @@ the specification alone, before any routed run of the new tree.
        gain about 15 ps of hold at SS, not 30, and the expected hold buffer
        count has no basis for "well under 4,500" (release 1.1 had 7,949).
      - medium
-     - Open. The budget's port row and the hold buffer expectation are to
-       be restated from the tree stage's own repair count.
-     - the tree stage's hold repair of the next run, ``make hold-buffers``
+     - Open, and the finding's premise is not what the flow's timer
+       shows: on run t32's tree stage a hold path from ``scan_in[75]``,
+       whose input delay counts from a register that shares 140 ps of clock
+       path with the capturing one, reads a clock reconvergence pessimism
+       of 0.0, so both sides are derated. The tree stage's repair of run
+       t32 put in 3,500 hold buffers (2,179 of them on input ports) and
+       its hold ECO 631 more; the budget's port row is still to be
+       restated.
+     - run t32 (``flow/scripts/hold_buffers.py`` on its tree stage and its
+       hold ECO)
    * - 25
      - The regions split at gaps over 40 um, so two registers at x = 79 um
        form a fourth region. A scan hop between registers of different
@@ -312,9 +323,11 @@ the specification alone, before any routed run of the new tree.
        and keeps about 36 ps of OCV at SS and 23 ps at FF, not the 5 to 12
        ps that the budget states for scan hops.
      - low
-     - Open. The budget is to state the hops between regions, and the lone
-       leaf can join its nearest region.
-     - the hold ECO's endpoint table of the next routed run
+     - Partly fixed: a region of fewer loads than a buffer's fanout joins
+       its nearer neighbour, so the registers at x = 79 um join the west
+       region (run t32: three regions). The budget still does not state
+       the hops between regions.
+     - tree stage of run t32; the hops between regions not yet counted
    * - 26
      - The tree stage swaps every ICGx1 cell to the functional gate size, so
        the review expected the partitions' gates to come out as ICGx2.
@@ -329,6 +342,9 @@ the specification alone, before any routed run of the new tree.
        target is about 505 ps. The gate and its stub take 32 to 35 ps in
        release 1.1, not 20, and the trunk's halves are 197 and 187 um long.
      - low
-     - Open. The figures are to be restated from the tree stage's log of
-       the next run.
-     - the next run's tree stage log
+     - Partly restated: the specification's budget now takes the
+       partitions at their boundary registers' mean (223.5 ps at SS) and
+       gives run t33's ends on its global routes (median 473.2 ps at SS
+       against the partitions' 456.4 ps). The gate and stub delays and the
+       trunk's halves still stand as run t31's estimate gave them.
+     - tree stage of run t33

@@ -1136,11 +1136,19 @@ the top.
 Clock budget
 ^^^^^^^^^^^^
 
-The budget is worked at SS on the placement's estimate, with clock wires at
-the platform's clock figures (51.4 ohm and 0.145 fF per um). Sign-off's
-extraction of long clock nets read about 0.56 times this estimate's slew in
-run t13, so the estimate is the pessimistic side. The figures below are
-those of the tree stage of run t31 (record "Top clock tree built to a budget").
+The budget was first worked at SS on the placement's estimate, with clock
+wires at the platform's clock figures (51.4 ohm and 0.145 fF per um). The
+figures below are those of the tree stage of run t31 (record "Top clock
+tree built to a budget"). The first routed run of this tree (run t32,
+record "The new top tree routed") showed that estimate wrong in shape: the
+extraction put the centre region about 50 ps after the edge regions at SS,
+where the estimate saw them level, since the platform's figures make the
+long repeater chains to the edges and the partitions slow and the centre's
+short delay-chain nets, routed on M4 and above, take about 8 ps a stage
+more than the estimate gives them. The tree stage therefore estimates clock
+wires on M5, routes the tree globally and balances it again on the global
+routes' parasitics, which showed the extraction's shape within about 10 ps
+at the centre.
 
 .. list-table:: Clock stages at SS, placement estimate
    :header-rows: 1
@@ -1155,17 +1163,18 @@ those of the tree stage of run t31 (record "Top clock tree built to a budget").
      - about 30 ps
    * - partition gate (ICGx4) and its stub
      - about 20 ps
-   * - the partition's own insertion (its timing view, run p12)
-     - 240.9 ps
+   * - the partition's boundary registers behind its ``clk`` pin (mean, run p12)
+     - 223.5 ps (140.5 ps at FF)
 
 The partitions set the budget, since their insertion is fixed by their
 view. The outer gates stand 232 um west and 221 um east of the port and 46
 um north of it. The trunk runs from the root to a branch buffer midway
 between each pair of gates (x = 142 and 443 um, 193 um away, with three
 repeaters) and from there to each gate (75 um, one repeater), with no stage
-driving more than 55 um. The gates see the clock at 227 to 243 ps, the
-partitions' ``clk`` pins at 247 to 264 ps, and their registers at 484 to
-494 ps. The trunk is symmetric, so the four branches differ only by the
+driving more than 55 um. On run t31's estimate the gates saw the clock at
+227 to 243 ps and the partitions' ``clk`` pins at 247 to 264 ps; on the
+global routes of run t33 the ``clk`` pins stand at about 210 to 235 ps at
+SS. The trunk is symmetric, so the four branches differ only by the
 wires at their ends.
 
 Group 4's clock pins stand in three regions along the spine, which the
@@ -1203,15 +1212,23 @@ level higher. The centre region is four levels deep, the edge regions two.
 
 Without delay, group 4's registers would see the clock at 258 to 420 ps
 (median 284): the centre early and the west edge latest, about 290 um of
-repeaters from the gate. Every clock end is therefore brought to the latest
-partition's arrival (about 494 ps). An end is a cell that drives registers,
-at their mean arrival, or a partition's ``clk`` pin plus its view's
-insertion delay. Each early end takes SLVT BUFx4 delay buffers of about 24
-ps, put as high in the tree as the ends below it allow, so that group 4's
-gate takes a chain on its input (about 55 ps), the centre region a chain at
-its root (about 150 ps), and the rest are single buffers on early leaves or
-gates. Three rounds bring the 336 ends to 476 to 505 ps (median 494) with
-about 190 delay buffers.
+repeaters from the gate. Every clock end is therefore brought to the
+latest partition's boundary registers. An end is a cell that drives
+registers, at their mean arrival, or a partition's ``clk`` pin plus the
+mean clock arrival of its boundary registers (those that a data input
+reaches, or that reach a data output, through logic alone), which the
+partition's abstract stage writes beside each view. The view's
+``max_clock_tree_path`` is its latest register, 17 ps later at SS. Each
+early end takes SLVT BUFx4 delay buffers of about 24 ps at SS and 14 ps at
+FF, put as high in the tree as the ends below it allow. One kind of stage
+can't bring an end to the target at both corners where the path above it
+mixes wire and cell delay differently from the partitions' (the partitions'
+ends scale by 1.49 from FF to SS, group 4's by about 1.58), so each end
+takes the mean of the stages that the two corners ask for. Three rounds on
+the estimate and two on the global routes, where a late end also gives back
+stages of the rounds above, balance the 337 ends; on run t33's global
+routes they stand at 459 to 485 ps at SS (10% to 90%, median 473, against
+the partitions' 456) and 290 to 305 ps at FF (median 300, against 306).
 
 Each buffer and functional gate starts at the smallest size and is sized up
 while a load of its net sees more than 40 ps at SS on the estimate. The
@@ -1225,7 +1242,7 @@ trunk and region chains read up to 54 ps there.
      - this tree (tree stage, estimate)
    * - mean register arrival of each branch
      - 786 to 809 ps
-     - 484 to 505 ps (limit 600 ps)
+     - 484 to 505 ps (limit 600 ps; run t33's global routes: median 473 ps)
    * - clock path that a boundary path does not share (each side)
      - about 790 ps
      - about 485 ps
@@ -1242,18 +1259,23 @@ trunk and region chains read up to 54 ps there.
 The OCV on a path across a partition's boundary is 5% of the clock path
 that its two registers do not share, on each side. Only the root buffer is
 shared, so it falls with the depth, from about 790 ps to 485 ps a side. A
-port path counts from the mean arrival, so its registers' whole clock path
-is derated against that reference, with the same result. A scan hop inside
-group 4 shares its clock down to its region or branch buffer and keeps 5 to
-12 ps of OCV.
+port path counts from the reference register nearest the mean arrival, and
+the flow's timer derates both sides of it with no credit for the clock
+path that the reference and the port's register share (run t32: a clock
+reconvergence pessimism of 0.0 on a scan input path whose two registers
+share 140 ps), so a port keeps about 10% of the insertion, as a boundary
+path does. A scan hop inside group 4 shares its clock down to its region or
+branch buffer and keeps 5 to 12 ps of OCV; a hop between regions shares it
+only down to group 4's gate.
 
 Hold repair in release 1.1 added 4,852 buffers at the tree stage and 3,097
 in the hold ECO, by class about 31% on ports, 29% on scan hops, 20% on
 gated branches and 14% on SRAM inputs (run t20). The ports and boundaries
 lose about 30 ps of OCV at SS and 20 ps at FF, and a gated register now
-shares its clock with its ungated neighbours down to the branch level, so
-the top is expected to need well under the 4,500 hold buffers that the job
-allows. The count is taken on the first run that repairs hold on this tree.
+shares its clock with its ungated neighbours down to the branch level. The
+tree stage's repair of run t32 put in 3,500 hold buffers (2,179 on input
+ports, 603 on scan hops, 483 on SRAM inputs, 1 on gated branches) and its
+first hold ECO 631 more; run t33's tree stage 2,988.
 
 Other clocks and pins of the tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1283,11 +1305,12 @@ The descriptor registers and the ``desc_ready`` and ``desc_time_now`` output
 registers therefore stand fixed at the west edge, each in the row of its
 pin, and the verdict output registers at the east edge.
 
-After routing, the ECO stages of release 1.1 (record "Release 1.1 from an empty build") run on
-sign-off's extraction: the clock ECO balances the ends again, the setup ECO
-swaps thresholds, the hold ECO adds delay buffers, and the clock slew ECO
-mends nets over the limit. Which of them the new tree still needs is
-decided on sign-off's extraction of its first routed run.
+After routing, release 1.1 (record "Release 1.1 from an empty build")
+ran a clock ECO, a setup ECO, three hold ECO passes and a clock slew ECO on
+sign-off's extraction. On the new tree the flow keeps two hold ECO passes,
+the second with threshold swaps for setup, each on sign-off's timing of the
+database before it; the clock, setup and clock slew ECOs and their clock
+procedures are gone.
 
 Sizes and margins
 -----------------

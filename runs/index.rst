@@ -640,3 +640,25 @@ tables across those runs.
      - n/a
      - n/a
      - `Top clock tree built to a budget <top_tree_t31.rst>`__
+   * - t32
+     - powassan_rl
+     - hold ECO (first pass): run t31's tree with the partitions at their boundary registers' mean, balanced at SS on the placement's estimate; the extraction put group 4's centre 50 ps after its edges; sign-off on the route: setup -16.1 ps (east ports), hold -53.5 ps, 3,500 tree-stage hold buffers, 631 from the ECO
+     - -16.1
+     - n/a
+     - -53.5
+     - 0
+     - 0
+     - 27,017 (tree stage)
+     - n/a
+     - `The new top tree routed <top_tree_t32.rst>`__
+   * - t33
+     - powassan_rl
+     - hold ECO (first pass): balanced at SS and FF, on M5's wire figures and again on the tree's own global routes; sign-off on the route: setup +3.3 ps, hold -42.7 ps, 2,988 tree-stage hold buffers, 380 from the ECO; own clock slew check fails (73.1 ps)
+     - +3.3
+     - 0
+     - -42.7
+     - 0
+     - 0
+     - 26,601 (global route)
+     - n/a
+     - `The new top tree balanced on its global routes <top_tree_t33.rst>`__

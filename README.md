@@ -48,15 +48,26 @@ run t23) was not signed off and stays as it was released.
 Release 1.1 stays the released design, built from its commit. On main the
 top's tree stage is the project's own script
 (`flow/scripts/clock_tree_top.py`): an H-shaped trunk to the partitions'
-gates, group 4's tree built by regions from the leaves up, and one balance
-of every clock end to the latest partition, derived in the specification's
-clock budget. At the tree stage (run t31, record `runs/top_tree_t31.rst`)
-every clock end lies at 476 to 505 ps after the `clk` pin at SS on the
-placement's estimate, against about 800 ps in release 1.1, and the clock
-power estimate falls from 9.3 to 2.3 mW. That tree has not yet been
-repaired, routed or signed off, and the ECO stages after routing were
-written for release 1.1's tree, so a `make signoff` of main is not signed
-off until it has run.
+gates, group 4's tree built by regions from the leaves up, and every clock
+end balanced to the partitions' boundary registers at SS and FF, first on
+the placement's estimate and then on the tree's own global routes, as the
+specification's clock budget derives. After routing, two hold ECO passes
+on sign-off's timing remain; the clock, setup and clock slew ECOs of
+release 1.1 are gone.
+
+Run t33 (record `runs/top_tree_t33.rst`) routed that tree from release
+1.1's placement. On sign-off's timing of the route, before any ECO, setup
+passes (+3.3 ps) and hold misses by up to 42.7 ps on 9 to 111 endpoints a
+mode and corner. The top's registers take the edge 470 ps after the `clk`
+pin at SS on average (release 1.1: about 790), the tree stage's repair put
+in 2,988 hold buffers (4,852) and the first hold ECO pass 380 on the
+route's slacks (3,097 over release 1.1's passes), and the clock group
+draws 2.31 mW on one TT estimate against 9.44 mW for release 1.1's final
+database. Main is not signed off: the project's own clock slew check reads
+73.1 ps at SS on 11 of 5,633 clock pins of run t33's route (limit 60 ps,
+target 55 ps), the second hold pass, sign-off's full run at both levels
+and its power report have not run on the new tree, and release 1.2 is not
+named.
 
 ## Targets and results
 
@@ -113,7 +124,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS (`make rl_partition-abstract` writes its LEF and Liberty views) |
 | `make powassan_rl-gds` | the top through its own clock tree (`flow/scripts/clock_tree_top.py`), global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the hold ECO on its slacks, sign-off's timing of its result and a last hold ECO pass (with threshold swaps for setup) on those, and GDS (`flow/scripts/eco_hold.tcl`) |
-| `make hold-buffers` | each level's hold buffers by the kind of path they delay |
+| `make hold-buffers` | each level's hold buffers by the kind of path they delay and by the repair that put them in (tree stage, each hold ECO pass) |
 | `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours, and with `SIGNOFF_RECORD=1` the level runs write their figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
 | `make shift-sim`, `check-targets`, `flat-timing`, `clock-slew`, `shift-ir` | the project's own checks, by default on the scan databases (`3_3_scan`); `CHECK_DB=final` takes each level's final database (the top's hold ECO output); `shift-ir` reads the partition's shift sign-off run |
@@ -143,7 +154,9 @@ reruns only when the content of its inputs changes.
 
 The item with a `tool:` reason stands in `signoff/pending` with its figure;
 the others are weaknesses and notes, each with its figure in release run
-t30. The history of the runs, with the record of each, is in
+t30. Those of the clock ECOs, the hold ECO's names and the duplicated code
+describe release 1.1; main's flow has no clock, setup or clock slew ECO,
+and its state is in "After release 1.1" above. The history of the runs, with the record of each, is in
 `runs/index.rst`.
 
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
@@ -182,14 +195,17 @@ t30. The history of the runs, with the record of each, is in
   Sign-off's port skew is 41.3 ps against its limit of 56 ps.
 - The hold ECO names its data-net splits `eco_split_N` in every pass, so a
   later pass that splits again would reuse a name. No pass after the first
-  splits anything in run t30.
+  splits anything in run t30. On main each pass names its cells after
+  itself (`eco_split_N`, `eco2_split_N`).
 - Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
   the clock ends and their paths alike, `register_arrivals` repeats the walk
   of `register_mean_arrival`, the clock slew ECO repeats the clock ECO's
   placement of its new cells and `split_slow_clock_nets`' halving of load
   groups, and the stage recipes of the hold passes in `flow/flow.mk` repeat
   one shape. A shared procedure would change the clock ECO's inputs and
-  rerun every stage after it, so they stand as built.
+  rerun every stage after it, so they stand as built in release 1.1. On
+  main those ECOs and procedures are gone and the hold passes' recipes are
+  one rule.
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
   (run f1). The testbench run `stagger` catches group gate 3's enable stuck
   at 1 and `!test_mode` stuck at 1 in the group enables (run f2, and `make
