@@ -562,24 +562,29 @@ def clock_drivers():
     return found
 
 
-for round_number in range(4):
-    tcl("estimate_parasitics -placement")
-    drivers = clock_drivers()
-    pins = {inst.getName(): sinks_of(output_net(inst)) for inst in drivers}
-    loads = [iterm for inst in drivers for iterm in pins[inst.getName()]]
-    load_slews = dict(zip([pin_name(iterm) for iterm in loads], slews(loads)))
-    resized = 0
-    for inst in drivers:
-        worst = max(load_slews[pin_name(iterm)] for iterm in pins[inst.getName()])
-        if worst <= slew_goal:
-            continue
-        sizes = gate_sizes if inst.getMaster().getName() in gate_sizes else buffer_sizes
-        if inst.getMaster().getName() in sizes:
-            inst.swapMaster(master(sizes[sizes.index(inst.getMaster().getName()) + 1]))
-            resized += 1
-    info(108, f"sizing round {round_number}: {resized} clock cells one size up")
-    if not resized:
-        break
+def size_by_slew(parasitics, rounds):
+    for round_number in range(rounds):
+        tcl(f"estimate_parasitics -{parasitics}")
+        drivers = clock_drivers()
+        pins = {inst.getName(): sinks_of(output_net(inst)) for inst in drivers}
+        loads = [iterm for inst in drivers for iterm in pins[inst.getName()]]
+        load_slews = dict(zip([pin_name(iterm) for iterm in loads], slews(loads)))
+        resized = 0
+        for inst in drivers:
+            worst = max(load_slews[pin_name(iterm)] for iterm in pins[inst.getName()])
+            if worst <= slew_goal:
+                continue
+            sizes = gate_sizes if inst.getMaster().getName() in gate_sizes else buffer_sizes
+            if inst.getMaster().getName() in sizes:
+                inst.swapMaster(master(sizes[sizes.index(inst.getMaster().getName()) + 1]))
+                resized += 1
+        info(108, f"sizing round {round_number} on the {parasitics.replace('_', ' ')}: {resized} clock cells one "
+             f"size up")
+        if not resized:
+            break
+
+
+size_by_slew("placement", 4)
 tcl("detailed_placement")
 sizes = collections.Counter(inst.getMaster().getName() for inst in block.getInsts()
                             if inst.getMaster().getName() in buffer_sizes + gate_sizes)
@@ -849,6 +854,13 @@ if route_rounds:
     tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
     tcl("pin_access")
     tcl("global_route -congestion_iterations 30")
+    # Run t33's extraction read 11 clock pins over 60 ps at SS, up to 73.1
+    # ps, on nets that the estimate had sized to 40 ps, so the cells are
+    # sized again on the global routes before their balance.
+    tcl("global_route -start_incremental")
+    size_by_slew("global_routing", 3)
+    tcl("detailed_placement")
+    tcl("global_route -end_incremental")
     ends = clock_ends("global_routing")
     write_ends(ends, "4_clock_ends_routed_start.tsv")
     target = partitions_target(ends)
