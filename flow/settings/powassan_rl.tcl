@@ -59,35 +59,16 @@ set clock_group_gate_master ICGx8DC_ASAP7_75t_SL
 set clock_stage_delay 22
 set clock_gate_delay 30
 set clock_slew_goal 40
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-# The tree stage estimates clock wires at the platform's clock figures, with
-# which sign-off's extraction of run t13's tree agreed; global routing, whose
-# parasitics come from its routes, keeps M5's.
+# The tree stage estimates clock wires on M5, the layer that the router
+# mostly gives them: at the platform's clock figures (51 ohm/um) the
+# repeater chains to the edge regions and the partitions read slow, and the
+# balance put the delay where the routed wires don't have it (run t32).
 set clock_wire_layer M5
-# The builder's segments are characterised up to cts_max_slew (ps), and its
-# trunks and branch points buffered and its leaf clusters bounded every
-# clock_buffer_distance (um). The rest of the clock network is repeated
-# every clock_repeater_reach (um): at the platform's clock figures a BUFx12
-# then leaves about 55 ps of slew at SS, and sign-off's extraction read 0.56
-# times the platform's estimate on run t13's long clock nets. Registers
-# stand round their leaf buffer, and only those beyond clock_register_reach
-# get a repeater (the event ring's registers 59 to 61 um from theirs took
-# 120 ps at SS in run t13), once each leaf buffer stands at the centre of
-# its registers.
-set cts_max_slew 45
-set clock_buffer_distance 35
-set clock_repeater_reach 50
-set clock_register_reach 55
-# Leaf clusters of the default 20 to 26 registers spanned up to 66 um.
-set clock_cluster_size 12
-# After the repeaters, every clock end (a leaf buffer at its registers' mean
-# arrival, a partition at its clk pin plus its view's insertion delay) that
-# stands earlier than the given percentile of all ends by more than the
-# tolerance (ps) gets buffers of about clock_delay_step (ps at SS), as high
-# in the tree as the ends below allow. These are BUFx4, which take a third
-# of a BUFx12's energy for each edge, since the top's own shift slot drops
-# 1.59% against its 1.9% (run t13).
+# Every clock end (a cell that drives registers, at their mean arrival, or a
+# partition at its clk pin plus its boundary registers' mean arrival) that
+# stands early by more than the tolerance (ps) gets delay buffers, as high in
+# the tree as the ends below allow. These are BUFx4, which take a third of a
+# BUFx12's energy for each edge, about clock_delay_step ps a stage at SS.
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 24
 # The same BUFx4 stage takes about 14 ps at FF. The top's tree balances each
@@ -95,13 +76,7 @@ set clock_delay_step 24
 set clock_delay_step_fast 14
 # Rounds of the balance on the tree stage's own global routes
 set clock_route_balance_rounds 2
-set clock_balance_percentile 90
 set clock_balance_tolerance 10
-set clock_gate_master ICGx2_ASAP7_75t_R
-set sram_clock_buffer BUFx12_ASAP7_75t_SL
-set sram_buffer_delay 25
-set clock_wire_delay 0.6
-set sram_clock_reach 40
 set cts_hold_margin 5
 # Sign-off's extraction read data slews up to 49% above the flow's
 # estimate (run t9), and with repair 20% under the limit 29 pins were still
