@@ -642,7 +642,7 @@ tables across those runs.
      - `Top clock tree built to a budget <top_tree_t31.rst>`__
    * - t32
      - powassan_rl
-     - hold ECO (first pass): run t31's tree with the partitions at their boundary registers' mean, balanced at SS on the placement's estimate; the extraction put group 4's centre 50 ps after its edges; sign-off on the route: setup -16.1 ps (east ports), hold -53.5 ps, 3,500 tree-stage hold buffers, 631 from the ECO
+     - route; its hold ECO's routing was stopped at 3 violations: run t31's tree with the partitions at their boundary registers' mean, balanced at SS on the placement's estimate; the extraction put group 4's centre 50 ps after its edges; sign-off on the route: setup -16.1 ps (east ports), hold -53.5 ps, 3,500 tree-stage hold buffers, 631 from the ECO
      - -16.1
      - n/a
      - -53.5
@@ -653,12 +653,12 @@ tables across those runs.
      - `The new top tree routed <top_tree_t32.rst>`__
    * - t33
      - powassan_rl
-     - hold ECO (first pass): balanced at SS and FF, on M5's wire figures and again on the tree's own global routes; sign-off on the route: setup +3.3 ps, hold -42.7 ps, 2,988 tree-stage hold buffers, 380 from the ECO; own clock slew check fails (73.1 ps)
-     - +3.3
+     - hold ECO (first pass): balanced at SS and FF, on M5's wire figures and again on the tree's own global routes; sign-off on the route: setup +3.3 ps, hold -42.7 ps, clock check passes (mean arrival 439 ps at SS, port skew 36.2 ps); after the first hold pass setup +5.2 ps, hold -15.6 ps on 4 endpoints, 3,364 hold buffers; own clock slew check fails on the route (73.1 ps)
+     - +5.2
      - 0
-     - -42.7
+     - -15.6
      - 0
      - 0
-     - 26,601 (global route)
+     - 26,985
      - n/a
      - `The new top tree balanced on its global routes <top_tree_t33.rst>`__

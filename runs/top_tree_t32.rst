@@ -130,4 +130,6 @@ The setup misses are the east edge's port inputs, whose registers the
 extraction puts 50 ps ahead of the mean that the port delays count from;
 the worst hold is a partition output into the centre, which the extraction
 puts late. The hold ECO's first pass put 631 delay buffers at 362 pins on
-that run's slacks.
+that run's slacks. Its detailed routing still held 3 violations after 33
+iterations and 2 hours 15 minutes, beside the other runs, and was stopped;
+run t33 had by then replaced this tree, so its result was not timed.

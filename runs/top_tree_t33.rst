@@ -120,8 +120,101 @@ Sign-off's timing of the route
   fail hold/capture/FF: -0.033286 ns; 111 of 9477 endpoints miss
 
 Setup passes in every mode and corner (+3.3 ps), where run t32 missed by
-16.1 ps on the east edge's ``verdict_ready`` inputs. The hold ECO's first
-pass put 380 delay buffers at 219 pins and split four slow data nets.
+16.1 ps on the east edge's ``verdict_ready`` inputs.
+
+Sign-off's clock check alone (``--only clocks``) on the same database
+passes all 18 items:
+
+.. list-table:: Sign-off's clock figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (t30, final database)
+     - run t33 (route, before the ECO)
+   * - ``clock_arrival_clk_func_SS_ns``
+     - 0.740
+     - 0.439
+   * - ``clock_arrival_clk_func_FF_ns``
+     - 0.480
+     - 0.276
+   * - ``clock_latency_ns``
+     - 0.812
+     - 0.441
+   * - ``port_skew_ns``
+     - 0.0413
+     - 0.0362
+   * - ``clock_slew_ps`` (TT)
+     - 42.0
+     - 36.2
+   * - ``clock_skew_ns``
+     - 0.127
+     - 0.307
+
+The clock skew figure grew to 307 ps; which pins set it was not read (the
+select registers stand on the trunk at about 205 ps, and the APB clock's
+registers at about 210 ps, against about 470 ps for the rest).
+
+Hold ECO
+--------
+
+The first pass (``make powassan_rl-eco``, 2,442 s at 8 threads, mostly
+detailed routing) put 380 delay buffers at 219 pins and split four slow
+data nets. Sign-off's timing of its result::
+
+  figures: period_ns=1.12 setup_slack_ns=0.005229 hold_slack_ns=-0.015641
+  fail hold/capture/SS: -0.015641 ns, apb_pwdata[14] to target_request[14]$_DFF_P_/D; 4 of 9477 endpoints miss
+  fail hold/capture/FF: -0.008342 ns, apb_pwdata[14] to target_request[14]$_DFF_P_/D; 3 of 9477 endpoints miss
+
+Every other mode and corner passes. ``flow/scripts/hold_buffers.py`` on that
+database counts 3,364 hold buffers in 26,985 cells (release 1.1: 7,949 in
+33,669):
+
+.. list-table:: Hold buffers after the first hold ECO pass
+   :header-rows: 1
+
+   * - class
+     - tree stage
+     - hold ECO
+     - all
+     - release 1.1
+   * - ports
+     - 1,803
+     - 140
+     - 1,943
+     - 2,122
+   * - scan hops
+     - 584.5
+     - 115
+     - 699.5
+     - 2,035
+   * - SRAM inputs
+     - 458.5
+     - 0
+     - 458.5
+     - 745
+   * - gated branches
+     - 1
+     - 74
+     - 75
+     - 2,505
+   * - crossings
+     - 0
+     - 51
+     - 51
+     - 170
+   * - other
+     - 137
+     - 0
+     - 137
+     - 372
+   * - all
+     - 2,984
+     - 380
+     - 3,364
+     - 7,949
+
+The tree stage's buffers number 2,984 here against 2,988 in its own
+database; which later stage took four out was not read.
 
 The project's clock slew check (``checks/clock_slew.tcl``) on sign-off's SS
 extraction of the route fails: 11 of 5,633 clock pins over 60 ps, worst

@@ -56,17 +56,19 @@ on sign-off's timing remain; the clock, setup and clock slew ECOs of
 release 1.1 are gone.
 
 Run t33 (record `runs/top_tree_t33.rst`) routed that tree from release
-1.1's placement. On sign-off's timing of the route, before any ECO, setup
-passes (+3.3 ps) and hold misses by up to 42.7 ps on 9 to 111 endpoints a
-mode and corner. The top's registers take the edge 470 ps after the `clk`
-pin at SS on average (release 1.1: about 790), the tree stage's repair put
-in 2,988 hold buffers (4,852) and the first hold ECO pass 380 on the
-route's slacks (3,097 over release 1.1's passes), and the clock group
-draws 2.31 mW on one TT estimate against 9.44 mW for release 1.1's final
-database. Main is not signed off: the project's own clock slew check reads
-73.1 ps at SS on 11 of 5,633 clock pins of run t33's route (limit 60 ps,
-target 55 ps), the second hold pass, sign-off's full run at both levels
-and its power report have not run on the new tree, and release 1.2 is not
+1.1's placement. Sign-off's clock check passes on the route: the core
+clock's mean arrival is 439 ps at SS (release 1.1: 740 ps), the clock
+latency 441 ps (812), the port skew 36.2 ps (41.3). Before any ECO, setup
+passes (+3.3 ps) and hold misses by up to 42.7 ps; after the first hold ECO
+pass, setup passes (+5.2 ps) and hold misses by 15.6 ps on 4 endpoints in
+capture mode (`apb_pwdata` into `target_request`). The top then holds 3,364
+hold buffers in 26,985 cells (release 1.1: 7,949 in 33,669), and the clock
+group draws 2.31 mW on one TT estimate against 9.44 mW for release 1.1's
+final database. Main is not signed off: the project's own clock slew check
+reads 73.1 ps at SS on 11 of 5,633 clock pins of the route (limit 60 ps,
+target 55 ps), for which the tree stage now sizes the cells again on its
+global routes (not yet routed); sign-off's full run at both levels, its
+power report and IR have not run on the new tree; and release 1.2 is not
 named.
 
 ## Targets and results
