@@ -653,12 +653,12 @@ tables across those runs.
      - `The new top tree routed <top_tree_t32.rst>`__
    * - t33
      - powassan_rl
-     - hold ECO (first pass): balanced at SS and FF, on M5's wire figures and again on the tree's own global routes; sign-off on the route: setup +3.3 ps, hold -42.7 ps, clock check passes (mean arrival 439 ps at SS, port skew 36.2 ps); after the first hold pass setup +5.2 ps, hold -15.6 ps on 4 endpoints, 3,364 hold buffers; own clock slew check fails on the route (73.1 ps)
-     - +5.2
+     - hold ECO (second pass): balanced at SS and FF, on M5's wire figures and again on the tree's own global routes; sign-off on the route: setup +3.3 ps, hold -42.7 ps, clock check passes (mean arrival 439 ps at SS, port skew 36.2 ps); after the first hold pass setup +5.2 ps, hold -15.6 ps on 4 endpoints; after the second, sign-off's slack check passes (setup +7.9 ps, hold +3.4 ps), 3,381 hold buffers; own clock slew check fails (74.0 ps)
+     - +7.9
      - 0
-     - -15.6
+     - +3.4
      - 0
      - 0
-     - 26,985
+     - 27,003
      - n/a
      - `The new top tree balanced on its global routes <top_tree_t33.rst>`__

@@ -216,6 +216,23 @@ database counts 3,364 hold buffers in 26,985 cells (release 1.1: 7,949 in
 The tree stage's buffers number 2,984 here against 2,988 in its own
 database; which later stage took four out was not read.
 
+The second pass (``flow/scripts/eco_hold.tcl`` with ``ECO_INPUT=6_eco
+ECO_OUTPUT=6_eco2``, a 3 ps target, 10 ps at the partitions' pins and 8 ps
+of setup, as ``make powassan_rl-eco2`` runs it, but started by hand at 12
+threads, about 30 minutes) put 17 delay buffers at 15 pins, split one slow
+data net and swapped 4 cells to SLVT on paths under 8 ps of setup.
+Sign-off's timing of its result passes every mode and corner::
+
+  PASS  slack        57 of 57 items passed, 118 s
+  figures: period_ns=1.12 setup_slack_ns=0.007875 hold_slack_ns=0.003422
+
+The top then holds 3,381 hold buffers in 27,003 cells (tree stage 2,984,
+first pass 380, second pass 17). Setup at +7.9 ps is worse than release
+1.1's +21.8 ps, which the job does not allow; hold at +3.4 ps is better
+than its +1.5 ps. The project's clock slew check on that database, on
+sign-off's SS extraction, still fails: 10 of 5,640 clock pins over 60 ps,
+worst 74.0 ps at ``_34805_/CLK``.
+
 The project's clock slew check (``checks/clock_slew.tcl``) on sign-off's SS
 extraction of the route fails: 11 of 5,633 clock pins over 60 ps, worst
 73.1 ps at ``_34805_/CLK``, then ``clkbalr1_8/A`` (72.6 ps), the clock

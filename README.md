@@ -61,12 +61,14 @@ clock's mean arrival is 439 ps at SS (release 1.1: 740 ps), the clock
 latency 441 ps (812), the port skew 36.2 ps (41.3). Before any ECO, setup
 passes (+3.3 ps) and hold misses by up to 42.7 ps; after the first hold ECO
 pass, setup passes (+5.2 ps) and hold misses by 15.6 ps on 4 endpoints in
-capture mode (`apb_pwdata` into `target_request`). The top then holds 3,364
-hold buffers in 26,985 cells (release 1.1: 7,949 in 33,669), and the clock
+capture mode (`apb_pwdata` into `target_request`); after the second, sign-off's
+slack check passes (setup +7.9 ps, below release 1.1's +21.8 ps; hold +3.4
+ps). The top then holds 3,381 hold buffers in 27,003 cells (release 1.1:
+7,949 in 33,669), and the clock
 group draws 2.31 mW on one TT estimate against 9.44 mW for release 1.1's
 final database. Main is not signed off: the project's own clock slew check
-reads 73.1 ps at SS on 11 of 5,633 clock pins of the route (limit 60 ps,
-target 55 ps), for which the tree stage now sizes the cells again on its
+reads 74.0 ps at SS on 10 of 5,640 clock pins of the final database (limit
+60 ps, target 55 ps), for which the tree stage now sizes the cells again on its
 global routes (not yet routed); sign-off's full run at both levels, its
 power report and IR have not run on the new tree; and release 1.2 is not
 named.
