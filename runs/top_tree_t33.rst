@@ -238,9 +238,15 @@ extraction of the route fails: 11 of 5,633 clock pins over 60 ps, worst
 73.1 ps at ``_34805_/CLK``, then ``clkbalr1_8/A`` (72.6 ps), the clock
 multiplexer's test input ``_34786_/B`` (72.1 ps) and ``clkrep_0/A`` (71.2
 ps). The tree stage had sized the cells to 40 ps on the placement's
-estimate and the routed balance changed their loads after that. The tree
-stage now sizes them again on the global routes before the routed balance;
-that change has not been through a routed run.
+estimate and the routed balance changed their loads after that. The
+global routing stage's own parasitics already read the same figures
+(73.1 ps at ``_34805_/CLK`` and 72.0 ps at ``_34786_/B``, both on
+``clkbranch_r1_35``, a BUFx12 with five loads). The tree stage now sizes
+the cells again on its global routes before the routed balance (commit
+29e36e6). A tree-stage trial of that change sized 59 cells up there and
+read 34.9 and 34.0 ps at those two pins on its own global routes, with
+``clkbranch_r1_35`` a BUFx16f, and 11.3 ps at ``clkrep_0/A`` (62.8 ps in
+run t33); it has not been through a routed run.
 
 Clock power on one estimate (``report_power`` at TT with the function
 constraints and the route's extraction, 0.1 input activity): 2.31 mW for
