@@ -156,16 +156,22 @@ module powassan_rl
     .rst_out_n (apb_rst_n)
   );
 
-  rl_sync u_apb_reset_seen (
+  // Each side's copy of the other's reset, and the APB side's copy of the core's status, sample
+  // through their own domain's reset: the other domain's state does not change with it
+  rl_sync #(
+    .RESET (1'b0)
+  ) u_apb_reset_seen (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (apb_rst_n),
     .sync_out (apb_rst_n_seen)
   );
 
-  rl_sync u_core_reset_seen (
+  rl_sync #(
+    .RESET (1'b0)
+  ) u_core_reset_seen (
     .clk      (apb_clk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_rst_n),
     .sync_out (core_rst_n_seen)
   );
@@ -441,10 +447,11 @@ module powassan_rl
   );
 
   rl_sync #(
-    .WIDTH (2)
+    .WIDTH (2),
+    .RESET (1'b0)
   ) u_status_sync (
     .clk      (apb_clk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in ({defaults_restored, core_ready}),
     .sync_out ({defaults_restored_seen, core_ready_seen})
   );

@@ -73,8 +73,12 @@ module rl_apb_regs
         refused = apb_pwrite;
         local_data = ID_VALUE;
       end
-      REG_CTRL, REG_TICK, REG_PROF_WRITE, REG_SNAP_CTRL: begin
+      REG_CTRL, REG_TICK: begin
         to_core = 1'b1;
+      end
+      REG_PROF_WRITE, REG_SNAP_CTRL: begin
+        to_core = apb_pwrite;
+        refused = !apb_pwrite;
       end
       REG_STATUS: begin
         to_core = apb_pwrite;

@@ -1102,6 +1102,7 @@ module powassan_rl_tb;
         ADDR_ID[11:2], ADDR_PROF_DATA0[11:2], ADDR_PROF_DATA1[11:2], ADDR_EVT_COUNT[11:2], ADDR_EVT_DATA_LO[11:2],
         ADDR_EVT_DATA_HI[11:2], ADDR_IRQ_ENABLE[11:2], ADDR_IRQ_STATUS[11:2]: return 1'b1;
         ADDR_STATUS[11:2]: return !write;
+        ADDR_PROF_WRITE[11:2], ADDR_SNAP_CTRL[11:2]: return !write;
         default: return 1'b0;
       endcase
     endfunction
@@ -1260,7 +1261,8 @@ module powassan_rl_tb;
 
     // The reset ends 1.5 ns after a rising pclk edge, so the access set up at the next falling edge is in the
     // first pclk cycle after it
-    task automatic reset_then_access(bit core, bit apb, logic [11:0] address, bit expect_error);
+    task automatic reset_then_access(bit core, bit apb, logic [11:0] address, bit expect_error,
+                                     bit check_data = 1'b0, logic [31:0] expected = '0);
       logic [31:0] data;
       bit error;
       bit aborted;
@@ -1302,6 +1304,8 @@ module powassan_rl_tb;
         fail($sformatf("access to %h in the first cycle after reset failed", address));
       end else if (address == ADDR_ID && data !== ID_VALUE) begin
         fail($sformatf("ID read in the first cycle after reset gave %h", data));
+      end else if (check_data && data !== expected) begin
+        fail($sformatf("read of %h in the first cycle after reset gave %h, expected %h", address, data, expected));
       end
     endtask
 
@@ -2726,6 +2730,12 @@ module powassan_rl_tb;
 
       start_run();
 
+      // Core-domain reads in the first cycle after an APB reset alone
+      section("core-domain access after an APB reset");
+      reset_then_access(1'b0, 1'b1, ADDR_STATUS, 1'b0, 1'b1, 32'h3);
+      reset_then_access(1'b0, 1'b1, ADDR_CTRL, 1'b0, 1'b1, 32'hFF);
+      reset_then_access(1'b0, 1'b1, ADDR_TICK, 1'b0, 1'b1, 32'h0);
+
       // Decode
       reg_expect(12'h001, ID_VALUE);
       reg_expect(12'h002, ID_VALUE);
@@ -2741,6 +2751,8 @@ module powassan_rl_tb;
       foreach (read_only[n]) begin
         reg_expect_error(1'b1, read_only[n], 32'hFFFF_FFFF, 1'b0);
       end
+      reg_expect_error(1'b0, ADDR_PROF_WRITE, 0, 1'b1);
+      reg_expect_error(1'b0, ADDR_SNAP_CTRL, 0, 1'b1);
       reg_expect(ADDR_ID, ID_VALUE);
       reg_expect_error(1'b0, ADDR_EVT_DATA_LO, 0, 1'b1);
       reg_expect_error(1'b0, ADDR_EVT_DATA_HI, 0, 1'b1);
