@@ -185,7 +185,9 @@ end may offer and withdraw descriptors freely. ``desc_ready[l]`` is 1 when the
 core is out of reset, all partitions have finished initialization, the lane
 holds a credit, and its ingress register is empty or is being sent to the lane
 in that cycle. Each lane has 9 credits. One is taken by each descriptor and
-given back when its verdict leaves the east port. A lane thus holds at most
+given back when its verdict leaves the east port, and ``desc_ready[l]`` can
+show it from the third cycle after the cycle in which the verdict is taken. A
+lane thus holds at most
 nine descriptors whose verdicts have not left.
 
 The front end stamps ``desc_arrival`` from ``desc_time_now`` and must hand the
@@ -607,8 +609,8 @@ Events are read oldest first. ``EVT_DATA_LO`` returns bits 31:0 of the oldest
 entry and can be read any number of times. ``EVT_DATA_HI`` returns bits 63:32
 and removes the entry. For example, a cut to rate 2,048 on bucket 0x155 of lane
 3 in class 7 at time 0x1234 reads 0xEAAB_1234 and then 0x0000_2000. The ring
-holds 256 entries. An event becomes visible in ``EVT_COUNT`` a few ``pclk``
-cycles after it enters the ring.
+holds 256 entries. An event becomes visible in ``EVT_COUNT`` at most five
+``pclk`` cycles after the merge drains it.
 
 ``IRQ_STATUS`` bit 0 is 1 when ``EVT_COUNT`` is not 0, bit 1 when ``EVT_COUNT``
 is 128 or more, and bit 2 follows ``defaults_restored``. ``apb_irq`` is the OR
@@ -628,7 +630,8 @@ falling. From then on ``desc_ready`` and ``verdict_valid`` are 0, and they stay
 0 until the core is out of reset and initialized, at most 260 cycles after the
 core logic leaves reset. Each descriptor whose verdict has not left the east
 port when the reset takes effect is discarded without a verdict, and the lanes
-start again with all nine credits. ``desc_time_now`` restarts at 0. On the APB
+start again with all nine credits. ``desc_time_now`` is 0 while the reset is
+in effect and restarts from 0. On the APB
 side, ``core_ready`` reads 0, ``defaults_restored`` reads 1 and the ring is
 empty. APB-domain registers keep working, and core-domain accesses complete
 with ``apb_pslverr`` until ``core_ready`` is 1 again.

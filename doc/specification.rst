@@ -737,7 +737,8 @@ Event record
      - field
    * - 15:0
      - time, ``now`` at the top when the event enters the holding register of
-       its lane
+       its lane. It enters at the end of cycle 7 + w of its packet, so the time
+       equals ``desc_time_now`` in cycle 8 + w.
    * - 18:16
      - lane (0 to 7)
    * - 28:19
@@ -768,10 +769,15 @@ The merge drains up to two holding registers per cycle into the ring, with
 rotating priority. It searches the lanes in the order ``rr``, ``rr+1``, ...,
 ``rr+7`` (mod 8) and takes the first two full registers. After a cycle that
 drained at least one event, ``rr`` becomes the last drained lane plus one (mod
-8). Events drained in one cycle enter the ring in that order. The merge drains
+8). ``rr`` is 0 after a core reset and keeps its value through an APB reset.
+Events drained in one cycle enter the ring in that order. The merge drains
 only into free ring entries, counted from the view of the ring in the core,
 whose read pointers come over from ``pclk``. When the ring is full the holding
 registers keep their events, and further events of those lanes are lost.
+While the core sees an APB reset, the merge drains nothing, so the holding
+registers keep their events and further events of those lanes are lost and
+counted. Events drained in the first four core cycles after ``presetn`` falls
+are emptied with the ring.
 
 A lane makes at most one event per frame. The eight lanes together make up to
 eight per frame, while the merge drains six. The holding registers absorb a
@@ -874,7 +880,8 @@ clock cycles, at ``2k`` ns in a 10 ns window. Each chain thus shifts once per
 In test mode the ``pclk`` domain is clocked by group 4's clock through the
 clock multiplexer wrapper ``rl_clock_mux``, and the APB flops shift with the
 top. Both reset synchronizers are bypassed in test mode, and the tester drives
-``rst_n`` and ``presetn`` directly.
+``rst_n`` and ``presetn`` directly. In capture the ports behave as in func, on
+the test clock, with the APB port on the same clock.
 
 The tester must change ``test_mode`` and ``scan_en`` only while the test clock
 is stopped, with no edge on ``clk`` for at least 4 ns (two test clock cycles)
@@ -1423,8 +1430,8 @@ cycle 0 leaves as a verdict in cycle 11 at full rate. Its credit then returns
 over the spine in ``r`` cycles, and ``desc_ready``, being registered, shows it
 one cycle later. The loop is thus ``12 + r`` cycles. At one descriptor per
 three cycles a lane needs ``(12 + r) / 3`` credits, rounded up, to avoid
-waiting for one. With one cycle for the return that is 5, and nine credits
-cover a return of up to 15 cycles.
+waiting for one. The return takes two cycles (``r`` = 2), so the loop is 14
+cycles and needs 5 credits. Nine credits cover a return of up to 15 cycles.
 
 IR drop
 ~~~~~~~
