@@ -89,7 +89,9 @@ and the scan ports.
 There are two clock domains, the core clock ``clk`` (1.120 ns) and the APB
 clock ``pclk`` (10 ns), and they are asynchronous. All flops of both domains
 use a synchronous reset, except the two reset synchronizers, which assert
-asynchronously. The data registers of the clock crossings have no reset.
+asynchronously. The data registers of the clock crossings have no reset, nor
+have the synchronizers that carry each side's reset, ``core_ready`` and
+``defaults_restored`` to the other side.
 
 Lane pipeline
 -------------
@@ -938,6 +940,10 @@ asynchronously and are released through two-flop synchronizers on their clock.
 The partitions take the synchronized core reset as a synchronous input. Each
 side also sees the reset of the other side through a synchronizer, which it
 uses to empty the event ring and to cancel the handshake between the clocks.
+That synchronizer, and the one that brings ``core_ready`` and
+``defaults_restored`` to the ``pclk`` side, sample through their own side's
+reset, so that after a reset of one side alone the other side's state is
+seen as it is from the first cycle.
 
 .. list-table::
    :header-rows: 1
