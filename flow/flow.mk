@@ -266,6 +266,10 @@ powassan_rl-gds: rl_partition-gds
 # their worst paths.
 ECO_HOLD_TARGET ?= 8
 ECO_LAST_HOLD_TARGET ?= 3
+# Clock nets whose loads sign-off's extraction reads over these (ps at SS)
+# are mended in each pass (the own clock slew check's limit is 60 ps).
+ECO_CLOCK_SLEW_TARGET ?= 50
+ECO_LAST_CLOCK_SLEW_TARGET ?= 54
 ECO_BOUNDARY_MARGIN ?= 10
 ECO_LAST_SETUP_TARGET ?= 8
 ECO_INPUTS := $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/corners.tcl
@@ -296,10 +300,12 @@ powassan_rl-$(1): powassan_rl-$(3)-timing
 endef
 
 $(eval $(call eco_timing_rules,route-timing,6_final,route,powassan_rl-final sram-views))
-$(eval $(call hold_eco_rules,eco,6_final,route,ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
+$(eval $(call hold_eco_rules,eco,6_final,route,ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+  ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)))
 $(eval $(call eco_timing_rules,hold-timing,6_eco,hold,powassan_rl-eco))
 $(eval $(call hold_eco_rules,eco2,6_eco,hold,ECO_HOLD_TARGET=$(ECO_LAST_HOLD_TARGET) \
-  ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET)))
+  ECO_BOUNDARY_MARGIN=$(ECO_BOUNDARY_MARGIN) ECO_SETUP_TARGET=$(ECO_LAST_SETUP_TARGET) \
+  ECO_CLOCK_SLEW_TARGET=$(ECO_LAST_CLOCK_SLEW_TARGET)))
 
 # hand-off views (flow/views.mk, included below)
 VIEWS_DIR := $(BUILD_ROOT)/views

@@ -339,6 +339,143 @@ foreach entry $slow_nets {
 }
 utl::info FLW 117 "[llength $slow_nets] data nets over $data_slew_split ps of slew split into $split_count copies of their drivers"
 
+# Clock nets with slow edges
+# Run t34's extraction read 8 clock pins over the own check's 60 ps at SS
+# (worst 68.3 ps) on 3 nets of group 4's tree: two branch nets whose delay
+# stages the tree stage's routed balance had taken out after it sized their
+# BUFx12 drivers, and group 4's gate's own net, 131 um of wire to 3 loads.
+# The tree stage's estimates had missed them: 19 to 37 ps on the placement's,
+# and a global route of the same tree read the nets 20 ps apart either way
+# (trials on run t34's tree). So the hold passes mend them on sign-off's
+# extraction, where ECO_CLOCK_SLEW_TARGET (ps at SS) is given. A clock net
+# counts when a load sees more than the target while its driver's input
+# sees less, so the cause is the net itself and not the edge it is given:
+#  - its driver takes the next size, where it has one;
+#  - each slow load that is a buffer moves to a third of its distance from
+#    the driver and takes the largest buffer, so that the long wire is
+#    driven by it, with the same number of stages;
+#  - where the driver has no larger size, its slow loads that are not
+#    buffers take one largest buffer at their centre.
+# The ends below move by a few ps; the next pass answers for their hold and,
+# by threshold swaps, for their setup.
+set clock_moved {}
+set clock_touched {}
+set clock_sized 0
+set clock_relocated 0
+set clock_buffered 0
+if {[info exists ::env(ECO_CLOCK_SLEW_TARGET)]} {
+  set clock_slew_target $::env(ECO_CLOCK_SLEW_TARGET)
+  set largest_buffer $clock_trunk_buffer
+  proc sta_pin_of {iterm} {
+    return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  proc pin_slew {iterm} {
+    set slew [get_property [sta_pin_of $iterm] slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 157 "no slew at clock pin [get_full_name [sta_pin_of $iterm]]"
+    }
+    return $slew
+  }
+  proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  set slow_clock_nets {}
+  set worst_clock 0.0
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![string match BUF* $cell] && ![string match ICG* $cell]} continue
+    set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [pin_slew $iterm]
+      if {$slew > $clock_slew_target} { lappend slow [list $iterm $slew] }
+    }
+    if {![llength $slow]} continue
+    set worst [tcl::mathfunc::max {*}[lmap entry $slow {lindex $entry 1}]]
+    set worst_clock [expr {max($worst_clock, $worst)}]
+    set input_slew [pin_slew [clock_input $inst]]
+    if {$input_slew > $clock_slew_target} {
+      utl::info FLW 158 [format "%s: %.1f ps at its loads, and its input already %.1f ps, left to the net before it" \
+        [$net getName] $worst $input_slew]
+      continue
+    }
+    lappend slow_clock_nets [list $inst $net $slow $worst]
+  }
+  foreach entry $slow_clock_nets {
+    lassign $entry inst net slow worst
+    set cell [[$inst getMaster] getName]
+    set sizes [expr {[string match ICG* $cell] ? $clock_gate_sizes : $clock_tree_buffers}]
+    set index [lsearch -exact $sizes $cell]
+    set actions {}
+    lassign [[$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]] getAvgXY] - x0 y0
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      $inst setPlacementStatus PLACED
+      lappend clock_moved $inst
+      lappend clock_touched [[clock_input $inst] getNet]
+      incr clock_sized
+      lappend actions "driver to [lindex $sizes [expr {$index + 1}]]"
+      set largest_driver 0
+    } else {
+      set largest_driver 1
+    }
+    lappend clock_touched $net
+    set others {}
+    foreach load $slow {
+      set iterm [lindex $load 0]
+      set load_inst [$iterm getInst]
+      if {[string match BUF* [[$load_inst getMaster] getName]]} {
+        lassign [$iterm getAvgXY] - x1 y1
+        set origin [$load_inst getLocation]
+        $load_inst setPlacementStatus PLACED
+        $load_inst setLocation [expr {[lindex $origin 0] + int(($x0 - $x1) * 2 / 3)}] \
+          [expr {[lindex $origin 1] + int(($y0 - $y1) * 2 / 3)}]
+        $load_inst swapMaster [[ord::get_db] findMaster $largest_buffer]
+        lappend clock_moved $load_inst
+        lappend clock_touched [[$load_inst findITerm Y] getNet]
+        incr clock_relocated
+        lappend actions "[$load_inst getName] moved towards it"
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {$largest_driver && [llength $others]} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $others {
+        lassign [$iterm getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name ${pass}_clock_$clock_buffered
+      incr clock_buffered
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $largest_buffer] $name]
+      $buffer setLocation [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm Y] connect $buffer_net
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      lappend clock_touched $buffer_net
+      lappend actions "[llength $others] loads behind $name"
+    }
+    utl::info FLW 159 [format "%s: %.1f ps at %d loads; %s" [$net getName] $worst [llength $slow] [join $actions {; }]]
+  }
+  foreach net $clock_touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend split_touched [$net getName]
+  }
+  utl::info FLW 160 [format "clock nets over %.1f ps at SS: worst %.1f ps; %d mended: %d drivers sized up, %d buffers moved towards their drivers, %d buffers added" \
+    $clock_slew_target $worst_clock [llength $slow_clock_nets] $clock_sized $clock_relocated $clock_buffered]
+}
+
 # Where the delay goes
 # Until run t20 every chain stood in front of its endpoint, and so delayed
 # the endpoint's every path: the verdict_ready inputs' shortest path into an
@@ -521,7 +658,8 @@ dict for {candidate counts} $plan {
 # buffer chains
 set unchanged {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pass}_split_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pass}_split_* [$inst getName]] &&
+      ![string match ${pass}_clock_* [$inst getName]] && $inst ni $clock_moved} {
     lappend unchanged $inst
   }
 }
