@@ -1323,7 +1323,12 @@ ran a clock ECO, a setup ECO, three hold ECO passes and a clock slew ECO on
 sign-off's extraction. On the new tree the flow keeps two hold ECO passes,
 the second with threshold swaps for setup, each on sign-off's timing of the
 database before it; the clock, setup and clock slew ECOs and their clock
-procedures are gone.
+procedures are gone. Each hold pass also mends the clock nets whose loads
+sign-off's extraction reads over 50 ps (the last pass 54 ps) at SS, by a
+larger driver or by moving slow buffer loads near their driver at the
+largest size, since neither the placement's estimate nor global routes
+foretell a clock net's slew to within 20 ps (record "The APB port's mends
+laid out").
 
 Sizes and margins
 -----------------

@@ -662,3 +662,58 @@ tables across those runs.
      - 27,003
      - n/a
      - `The new top tree balanced on its global routes <top_tree_t33.rst>`__
+   * - f3
+     - powassan_rl
+     - function sign-off (bench, mutants, coverage) after the APB port's mends; the locked testbench's run ``apb`` failed with 7 mismatches before them and passes after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The APB port's mends laid out <apb_port_layout.rst>`__
+   * - p13
+     - rl_partition
+     - sign-off from an empty build: release 1.1's figures, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 17,424
+     - n/a
+     - `The APB port's mends laid out <apb_port_layout.rst>`__
+   * - t34
+     - powassan_rl
+     - second hold ECO pass, from an empty build with the APB port's mends: sign-off's slack check passes (setup +9.4 ps, hold +6.8 ps); own clock slew check fails (68.3 ps at SS on 8 pins of 3 nets)
+     - +9.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `The APB port's mends laid out <apb_port_layout.rst>`__
+   * - t35a to t35c
+     - powassan_rl
+     - tree stage only: clock nets split on the tree's global routes; up to 60.9 ps there, and global routes read a clock net's slew 20 ps apart either way; not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The APB port's mends laid out <apb_port_layout.rst>`__
+   * - t35
+     - powassan_rl
+     - second hold ECO pass from run t34's route, each pass mending clock nets on sign-off's extraction: own clock slew check 52.1 ps at SS; sign-off's slack check passes (setup +9.0 ps, hold +3.6 ps); 2,864 hold buffers
+     - +9.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,112
+     - n/a
+     - `The APB port's mends laid out <apb_port_layout.rst>`__
