@@ -14,8 +14,9 @@ verdicts leave on the east edge. The APB port is on the north edge, and
 from a bump array of its own on M9. Its ports and registers are specified in
 "Powassan-RL interface", and its design in "Powassan-RL specification".
 
-Figures here come from partition run p12 and top run t30, the runs whose
-databases the views were built from, unless a row names another run.
+Figures here come from partition run p14 and top run t36, the release
+runs of release 1.2 whose databases the views were built from, unless a row
+names another run. Run p14's partition equals run p12's.
 ``make views`` writes the views and the tables behind these figures into
 ``build/views/`` from whatever databases are in ``build/``, so a later run's
 figures are read from there.
@@ -28,7 +29,7 @@ layer from M1 to M9, with signals up to M7 and its supply grid and bump pads on
 M8 and M9, so the chip has no routing over it. All signal pins sit on the
 edges, and ``powassan_rl.pins.csv`` gives each pin's layer and centre.
 
-.. list-table:: Pins of ``powassan_rl`` (the pin list of run t30)
+.. list-table:: Pins of ``powassan_rl`` (the pin list of run t36)
    :header-rows: 1
    :widths: 10 46 16 10 18
 
@@ -83,7 +84,7 @@ function mode. ``pclk`` clocks the APB domain and is asynchronous to ``clk``.
 In test mode the APB domain takes group 4's clock instead, through
 ``rl_clock_mux``.
 
-.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t30)
+.. list-table:: Clock insertion from the pin to the registers, function mode, 5% OCV (run t36)
    :header-rows: 1
 
    * - clock
@@ -94,26 +95,24 @@ In test mode the APB domain takes group 4's clock instead, through
      - FF, mean (ps)
    * - ``clk``
      - 1.12 ns
-     - 643.2 to 859.6
-     - 740.0
-     - 411.5 to 576.8
-     - 479.5
+     - 163.7 to 473.2
+     - 400.9
+     - 115.6 to 317.0
+     - 253.4
    * - ``pclk``
      - 10 ns
-     - 190.9 to 274.9
-     - 235.2
-     - 115.4 to 165.1
-     - 141.8
+     - 215.4 to 343.9
+     - 252.4
+     - 137.2 to 214.0
+     - 157.5
 
-The earliest ``clk`` registers are the core reset's synchronizer
-at SS, which the clock ECO sets 60 ps ahead of the balance target (643.2
-ps, 96.8 ps before the mean), and the egress registers at FF, whose clock
-chains bring them about 40 ps ahead of the rest of group 4 there. The
-latest are the group select register of group 4 at SS and lane counter
-registers on late leaves at FF (``gen_counters[0].u_lane_counters.pass_seen``).
-Each partition's gate stands beside its partition's pin and group 4's at the
-centre of the top's registers, and each branch's insertion at SS and FF is
-tabulated for release 1.1 in the record "Release 1.1 from an empty build".
+The earliest ``clk`` registers are the five group select registers, which
+hang on the trunk beside the gate whose clock arrives last. The latest are
+the partitions' registers: partition 1's ``clk`` pin at 232.3 ps at SS plus
+the partition's own insertion of up to 240.9 ps. Each partition's gate
+stands beside its partition's pin and group 4's at the centre of the top's
+registers; the specification's clock budget gives the tree, and the record
+"The APB port's mends laid out" its ends at SS and FF.
 ``powassan_rl.clocks.*.rpt`` hold these figures at each corner, and the
 partition's own report gives its insertion of 166.5 to 261.9 ps at SS and
 109.4 to 170.5 ps at FF, with means of 216.3 and 135.1 ps (run p12).
@@ -125,7 +124,7 @@ Each budget counts from the mean clock arrival at the block's registers, the
 "mean" column above. The external delay is the chip's share of the cycle, and
 the rest belongs to the block. For example, a descriptor bit launched by a
 chip register must be at the west pin 504 ps after the launching edge reaches
-the block's registers, which at SS in run t30 is 740.0 + 504 = 1,244.0 ps
+the block's registers, which at SS in run t36 is 400.9 + 504 = 904.9 ps
 after that edge is at the ``clk`` pin. The budgets are those of
 "Powassan-RL interface", section "Port timing".
 
@@ -215,12 +214,13 @@ centre is at (25, 25) um from the block's south-west corner. The pads are the
 
 The supply is sized at 1.25 times the attack workload, in which all eight
 lanes run at full rate with every packet violating. The block then draws
-75.6 mW (run t30, with each partition at 15.00 mW, its own sign-off
-figure), so the sizing figure is 1.25 x 75.6 = 94.5 mW, or 135.0 mA at 0.70
-V and about 7.5 mA per VDD bump. Of the 75.6 mW, 62.0 mW are the partitions
-and the event SRAMs, whose SRAM figures are fixed (see below), and 13.6 mW
-the top's own cells, of which the cells of its clock network draw 9.6 mW. In the top's own shift slot the block draws 27.0 mW, and in
-the partitions' slot 42.1 mW (run t30).
+69.3 mW (run t36, with each partition at 15.00 mW, its own sign-off
+figure), so the sizing figure is 1.25 x 69.3 = 86.6 mW, or 123.7 mA at 0.70
+V and about 6.9 mA per VDD bump. Of the 69.3 mW, 62.0 mW are the partitions
+and the event SRAMs, whose SRAM figures are fixed (see below), and 7.3 mW
+the top's own cells, of which sign-off counts 1.8 mW as clock power. In the
+top's own shift slot the block draws 20.1 mW, and in the partitions' slot
+42.0 mW (run t36).
 
 The static drop may be 3% of the supply at 1.25 times the workload, which is
 2.4% at the workload itself. The drops of the two levels add from bump to
@@ -243,9 +243,9 @@ are outside it.
      - p12
    * - top
      - attack
-     - 1.52% (VDD), 1.28% (VSS)
+     - 0.82% (VDD), 1.04% (VSS)
      - 1.9%
-     - t30
+     - t36
    * - partition
      - worst 2 ns shift slot, bounded at five times the shift phase's
        0.067% (``checks/shift_ir.py``, since ``signoff`` judges whole cycles
@@ -256,14 +256,14 @@ are outside it.
    * - top
      - its own group's 2 ns slot, a whole cycle of its test clock, judged by
        ``signoff``
-     - 1.47% (VDD), 1.09% (VSS)
+     - 0.84% (VDD), 0.73% (VSS)
      - 1.9%
-     - t30
+     - t36
    * - top
      - the partitions' 2 ns slot, judged by ``signoff``
      - 0.54% (VDD), 0.50% (VSS)
      - 1.9%
-     - t30
+     - t36
 
 Test interface
 --------------
@@ -294,7 +294,7 @@ in any 2 ns. In shift and capture ``clk`` is the 2.0 ns test clock.
      - 0
      - test clock 2.0 ns, all groups pulsed on every cycle
 
-.. list-table:: Scan groups (the chain map of run t30 in the views)
+.. list-table:: Scan groups (the chain map of run t36 in the views)
    :header-rows: 1
 
    * - group
@@ -399,7 +399,7 @@ Shift simulation
 levels with the staggered group clocks and checks each group's pulses fall in
 its own slot.
 
-.. list-table:: Shift simulation on the final netlists (run t30 with p12)
+.. list-table:: Shift simulation on the final netlists (run t36 with p14)
    :header-rows: 1
 
    * - case
@@ -476,7 +476,7 @@ Partition timing view
 routed partition at SS and FF, for named input setup and hold margins,
 clock-to-output delays and the ``clk`` insertion, and fails on a difference
 over 3 ps or a missing path. In run p12 every judged figure agrees within
-3 ps at both corners (checked again in run t30's ``make signoff``). ``make boundary-timing-catches`` shows the check
+3 ps at both corners (checked again in run t36's ``make signoff``). ``make boundary-timing-catches`` shows the check
 failing on the typical view read as the slow one.
 
 The view is written without OCV. The top's derates scale its clock-to-output
@@ -505,15 +505,15 @@ setup margin of -57.3 and -45.6 ps, a ``desc_valid[0]`` hold margin of 77.5
 and 89.2 ps, 231.3 and 219.7 ps from ``clk`` to ``verdict_valid[0]`` at the
 earliest, and a ``clk`` insertion of 111.8 to 158.5 ps; every figure that
 ``make boundary-timing`` judges agrees between view and routed partition
-within 3 ps at both corners (in run t30's ``make signoff``, on run p12's
+within 3 ps at both corners (in run t36's ``make signoff``, on run p14's
 views).
 
 Flat timing with the partition netlists in the top covers these paths. It
 has read up to 8.1 ps less hold at FF than sign-off on the views across a
-partition's boundary, so the top's hold ECO passes after the clock slew ECO
-keep 10 ps more hold on every path from a partition's pin. In run t30 the
-paths across every partition's boundary pass in every mode at both corners,
-with at least 10.2 ps of hold at FF. Chip timing that must be
+partition's boundary, so the top's last hold ECO pass keeps 10 ps more
+hold on every path from a partition's pin. In run t36 the paths across every
+partition's boundary pass in every mode at both corners, with at least
+13.7 ps of hold at FF. Chip timing that must be
 exact at the partitions' boundary uses ``rl_partition.v`` and its SPEF in
 place of the view.
 
@@ -530,19 +530,24 @@ SRAM, and the event ring's reads and writes.
 The SRAMs' power is fixed by the specification rather than taken from a
 model, at 1.5 mW a bank SRAM, 0.5 mW a profile SRAM and 1.0 mW an event SRAM
 in function mode, and 0.1 mW each in shift. These are 52.0 of the block's
-75.6 mW in run t30 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
+69.3 mW in run t36 (32 bank SRAMs at 1.5 mW, 4 profile SRAMs at 0.5 mW and
 2 event SRAMs at 1.0 mW), so the power, the bump current and the IR drop
 above are estimates in the same measure.
 
 Known misses
 ------------
 
-Both levels sign off in release 1.1 (partition run p12, top run t30,
-record "Release 1.1 from an empty build"), and every one of the project's
-own checks passes, the top's clock slew at 58.1 ps at SS against 60 ps. The egress registers take the clock
-about 40 ps ahead of the rest of group 4 at FF, and their ``verdict_pass``
-outputs hold 22.7 ps at FF in function mode and 1.5 ps in shift, the top's
-smallest hold margin. The views and the chain map come from runs p12 and
-t30, and so do the IR maps in ``runs/``. No item of the top misses; the partition's shift-slot IR is judged by
-the project's own bound, since ``signoff`` judges whole cycles of the
-partition's 10 ns shift clock only.
+Both levels sign off in release 1.2 (partition run p14, top run t36,
+record "Release 1.2 from an empty build"). Every one of the project's own
+checks passes but flat timing: with the partitions' netlists flat, 5 paths
+from ``verdict_ready`` into the egress FIFO pointers miss setup at SS by up
+to 6.3 ps, where sign-off on the views reads +9.0 ps. The port delays count
+from the register nearest the mean arrival, and with the partitions flat
+that register's clock arrives 15.3 ps later (445.8 against 430.5 ps). A chip
+whose timing counts ``verdict_ready`` from the hand-off SDCs' reference
+register sees sign-off's margin. The top's smallest hold margin is +3.6 ps
+at FF, on a scan hop between lane counter registers. The views and the
+chain map come from runs p14 and t36, and so do the IR maps in ``runs/``.
+The partition's shift-slot IR is judged by the project's own bound, since
+``signoff`` judges whole cycles of the partition's 10 ns shift clock
+only.

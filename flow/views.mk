@@ -9,8 +9,8 @@ VIEW_MODES := func shift capture
 VIEW_SCRIPTS := $(SCRIPTS)/view_sdc.tcl checks/liberty.tcl
 
 # runs that made the databases in build/, as named in the runs table
-rl_partition_RUN ?= p12
-powassan_rl_RUN ?= t30
+rl_partition_RUN ?= p14
+powassan_rl_RUN ?= t36
 
 # copies: view and source
 rl_partition_COPIES := $(VIEWS_DIR)/rl_partition/rl_partition.lef:$(BUILD_ROOT)/rl_partition/rl_partition.lef \

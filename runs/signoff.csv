@@ -15,19 +15,19 @@ powassan_rl,bench_group4_slot_start_ns,17240.4
 powassan_rl,bench_mpps,2380.95
 powassan_rl,bench_shift_end_ns,17832.7
 powassan_rl,bench_shift_start_ns,16632.7
-powassan_rl,cell_area_um2,4501.25
+powassan_rl,cell_area_um2,3930.11
 powassan_rl,core_area_um2,96315.5
 powassan_rl,die_area_um2,97954.3
-powassan_rl,excepted_endpoints,8518
+powassan_rl,excepted_endpoints,8506
 powassan_rl,exceptions,18
-powassan_rl,hold_slack_ns,0.001513
+powassan_rl,hold_slack_ns,0.003627
 powassan_rl,max_delays_ns,13.36
 powassan_rl,period_ns,1.12
-powassan_rl,power_mw,75.6143
-powassan_rl,setup_slack_ns,0.021788
-powassan_rl,synth_cells,20161
+powassan_rl,power_mw,69.2947
+powassan_rl,setup_slack_ns,0.009049
+powassan_rl,synth_cells,20470
 powassan_rl,timed_endpoints,28507
-powassan_rl,wire_length_um,432175
+powassan_rl,wire_length_um,402786
 rl_partition,bench_attack_end_ns,3222.8
 rl_partition,bench_attack_start_ns,1206.8
 rl_partition,bench_cycles,16409
