@@ -717,3 +717,25 @@ tables across those runs.
      - 27,112
      - n/a
      - `The APB port's mends laid out <apb_port_layout.rst>`__
+   * - p14
+     - rl_partition
+     - release 1.2 from an empty build: SIGNOFF PASS, ``--release`` passes; the DEF equals run p13's
+     - +19.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 17,424
+     - 2,537
+     - `Release 1.2 from an empty build <release_1_2.rst>`__
+   * - t36
+     - powassan_rl
+     - release 1.2 from an empty build: SIGNOFF PASS; the DEF equals run t35's; every own check passes but flat timing (-6.3 ps on 5 ``verdict_ready`` paths at SS)
+     - +9.0
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 27,112
+     - 3,930
+     - `Release 1.2 from an empty build <release_1_2.rst>`__

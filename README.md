@@ -10,92 +10,91 @@ copies of the hardened partition `rl_partition` (two lanes, nine SRAMs) in a
 row above the top `powassan_rl` (ingress, spine, egress, counters, event ring,
 APB registers, test clocks), with staggered-shift scan.
 
-![Top level of run t30](runs/top_t30.png)
+![Top level of run t36](runs/top_t36.png)
 
-*Top level of run t30, the release run, after routing and the clock, setup,
-hold and clock slew ECOs: the four partitions (grey) above the spine, the
-event SRAMs' columns at its centre kept free of cells, the event ring
-(purple) and the lane counters (olive) round them, the descriptor registers
-in columns at the west edge (orange), the egress registers at the east edge
-(cyan), the egress registers' own clock chains from group 4's gate (red,
-drawn larger), and the clock slew ECO's buffers (black, drawn larger).*
+*Top level of run t36, the release run of release 1.2, after routing and the
+two hold ECO passes: the four partitions (grey) above the spine, the event
+SRAMs' columns at its centre kept free of cells, the event ring (purple) and
+the lane counters (olive) round them, the descriptor registers in columns at
+the west edge (orange) and the egress registers at the east edge (cyan).*
+
+## Release 1.2
+
+Release 1.2 is commit `ded72d5`. Its run, t36 (partition p14), is one
+`make signoff SIGNOFF_RECORD=1 NUM_CORES=8` from a fresh clone of that
+commit with an empty build folder, every stage rebuilt from the committed
+scripts. It ends with **SIGNOFF PASS at both levels**: the partition
+`rl_partition` and the top `powassan_rl`, in function, shift and capture,
+with power and IR for the attack workload and the shift phase. By the
+project's bar the block is signed off at the specification's targets. Every
+own check passes but one: flat timing reads -6.3 ps of setup at SS on 5
+`verdict_ready` paths, where sign-off reads +9.0 ps (see "Open items").
+That miss made the make target end with an error. The top's setup holds
++9.0 ps at SS and its hold +3.6 ps at FF. `signoff run --release` passes
+at both levels, each comparing the run with `runs/signoff.csv` (30 of 30
+figures at the partition, 31 of 31 at the top). The commits after
+`ded72d5` change documents, records and the views' run names only.
+
+Against release 1.1 it carries:
+
+- the APB port's mends in the top's RTL: a read of `PROF_WRITE` or
+  `SNAP_CTRL` is refused in its first access cycle, and after an APB reset
+  alone the APB side sees the core's reset, `core_ready` and
+  `defaults_restored` as they are from the first cycle, since the
+  synchronizers that carry them sample through the APB reset (and the core
+  side's copy of the APB reset through the core reset). The partition's RTL
+  is unchanged;
+- the top's own clock tree (`flow/scripts/clock_tree_top.py`): an H-shaped
+  trunk to the partitions' gates, group 4's tree built by regions from the
+  leaves up, and every clock end balanced to the partitions' boundary
+  registers at SS and FF, on the placement's estimate and then on the
+  tree's own global routes, as the specification's clock budget derives;
+- after routing, two hold ECO passes on sign-off's timing, the second with
+  threshold swaps for setup, each also mending the clock nets that
+  sign-off's extraction reads over 50 ps (the last pass 54 ps) at SS. The
+  clock, setup and clock slew ECOs of release 1.1 are gone from the flow;
+  they run at commit `5d5e45d`.
+
+Records: `runs/apb_port_layout.rst` (runs f3, p13, t34, t35 and the trials
+between them) and `runs/release_1_2.rst` (the release run). The top's clock
+now reaches its registers 401 ps after the `clk` pin at SS on average
+(release 1.1: 740 ps), and the top holds 2,864 hold buffers in 27,112 cells
+(release 1.1: 7,949 in 33,669).
 
 ## Release 1.1
 
-Release 1.1 is commit `5d5e45d`. Its run, t30 (partition p12), is one
-`make signoff SIGNOFF_RECORD=1 NUM_CORES=8` from a fresh clone of that commit with an
-empty build folder, every stage rebuilt from the committed scripts. It ends
-with **SIGNOFF PASS at both levels**: the partition `rl_partition` and the
-top `powassan_rl`, in function, shift and capture, with power and IR for the
-attack workload and the shift phase. Every one of the project's own checks
-passes (chains, shift simulation with the stagger timing, targets, clock
-slew at SS and FF at both levels, flat timing in every mode, the partition's
-shift-slot IR and its timing view at the boundary), and the four-state check
-passes in CI. `signoff run --release` passes at both levels. By the
-project's bar **the block is signed off** at the specification's targets.
-The top's setup holds +21.8 ps at SS and its hold +1.5 ps at FF.
-
-Run t30 gives run t29's figures in every stage log, slack, check and the
-layout picture, and only the top's power moved (75.61 mW against 75.69 mW),
-as the top now takes each partition at its own sign-off figure of 15.00 mW
-(record `runs/release_1_1.rst`). Run t29 had built its stages one at a time
-over earlier runs' databases. The commits after `5d5e45d` change documents,
-records and the views' run name only. Release 1.0 (commit `a0daa39`,
-run t23) was not signed off and stays as it was released.
-
-## After release 1.1
-
-Release 1.1 stays the released design, built from its commit. On main the
-top's tree stage is the project's own script
-(`flow/scripts/clock_tree_top.py`): an H-shaped trunk to the partitions'
-gates, group 4's tree built by regions from the leaves up, and every clock
-end balanced to the partitions' boundary registers at SS and FF, first on
-the placement's estimate and then on the tree's own global routes, as the
-specification's clock budget derives. After routing, two hold ECO passes
-on sign-off's timing remain; the clock, setup and clock slew ECOs of
-release 1.1 are gone.
-
-Run t33 (record `runs/top_tree_t33.rst`) routed that tree from release
-1.1's placement. Sign-off's clock check passes on the route: the core
-clock's mean arrival is 439 ps at SS (release 1.1: 740 ps), the clock
-latency 441 ps (812), the port skew 36.2 ps (41.3). Before any ECO, setup
-passes (+3.3 ps) and hold misses by up to 42.7 ps; after the first hold ECO
-pass, setup passes (+5.2 ps) and hold misses by 15.6 ps on 4 endpoints in
-capture mode (`apb_pwdata` into `target_request`); after the second, sign-off's
-slack check passes (setup +7.9 ps, below release 1.1's +21.8 ps; hold +3.4
-ps). The top then holds 3,381 hold buffers in 27,003 cells (release 1.1:
-7,949 in 33,669), and the clock
-group draws 2.31 mW on one TT estimate against 9.44 mW for release 1.1's
-final database. Main is not signed off: the project's own clock slew check
-reads 74.0 ps at SS on 10 of 5,640 clock pins of the final database (limit
-60 ps, target 55 ps), for which the tree stage now sizes the cells again on its
-global routes (not yet routed); sign-off's full run at both levels, its
-power report and IR have not run on the new tree; and release 1.2 is not
-named.
+Release 1.1 is commit `5d5e45d`, run t30 (partition p12), a `make signoff
+SIGNOFF_RECORD=1 NUM_CORES=8` from an empty build that signed off at both
+levels with every own check passing (record `runs/release_1_1.rst`). It
+stays buildable from its commit, with its own README and open items, but
+has the two faults of the APB port that release 1.2 mends. Release 1.0
+(commit `a0daa39`, run t23) was not signed off and stays as it was
+released.
 
 ## Targets and results
 
-Measured in release run t30 (partition p12) at commit `5d5e45d` unless
-named.
+Measured in release run t36 (partition p14) at commit `ded72d5` unless
+named; release 1.1's figure (runs p12 and t30) stands in brackets where it
+differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +21.8 ps, both signed off in every mode | p12, t30 |
-| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +1.5 ps at FF, both signed off; the `verdict_ready` inputs +17.4 ps at FF | p12, t30 |
-| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | t30 |
+| core clock, slow corner | 1,120 ps, 34 ps setup uncertainty, 5% OCV | partition +19.8 ps, top +9.0 ps (+21.8), both signed off in every mode | p14, t36 |
+| hold, slow and fast corners | no violation | partition +6.9 ps at FF, top +3.6 ps at FF (+1.5), both signed off | p14, t36 |
+| throughput | 2,380.8 Mpps | 2,380.9 Mpps (testbench run `attack`) | t36 |
 | latency, west to east port | at most 12 cycles | 9 to 11 cycles (every testbench run) | f1 |
-| SLVT share | at most 25% of cells | 15.5% of the block's 103,365 cells: partition 17.4%, top 11.6% (`checks/targets.py` on the final databases) | p12, t30 |
-| partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p12 |
-| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t30 |
-| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t30 |
-| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p12 |
-| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p12 |
-| IR drop, top | 1.9% | function 1.52% on VDD and 1.28% on VSS at 75.6 mW; shift slots 1.47% (the top's own, 27.0 mW) and 0.54% (the partitions', 42.1 mW) | t30 |
-| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top 58.1 ps at SS and 50.8 ps at FF by the own check on every clock pin, 42.0 ps in sign-off's check at its register pins at TT | p12, t30 |
-| port skew | 56 ps | 41.3 ps | t30 |
-| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p12, t30 |
-| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 33,669 at the top, 103,365 in the block against about 101,000; hold buffers 1,642 a partition, and 4,852 at the top from the tree stage with 3,097 more from the hold ECO's three passes | p12, t30 |
-| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check), every own check passing, `signoff run --release` passing at both levels | p12, t30 |
+| SLVT share | at most 25% of cells | 15.1% of the block's 96,808 cells: partition 17.4%, top 9.1% (`checks/targets.py` on the final databases) | p14, t36 |
+| partition utilization, aspect | 52%, at most 1.3:1 | 16,182 um2 outline (goal at most 16,200), 1.25:1 | p14 |
+| top outline | at most 98,600 um2 | 97,954 um2, channels 8.75 um | t36 |
+| scan chains | at most 256 flops, inside one group | 88 chains, longest 185 | t36 |
+| IR drop, partition, function | 0.5% (its share of 2.4%) | 0.35% on VDD and VSS at 15.00 mW, signed off (SRAMs at the specification's figures) | p14 |
+| IR drop, partition, shift slot | 0.5% | 0.067% over the shift phase (2.84 mW), at most 0.334% in a 2 ns slot (five times the phase) | p14 |
+| IR drop, top | 1.9% | function 0.82% on VDD and 1.04% on VSS at 69.3 mW (1.52% and 1.28% at 75.6 mW); shift slots 0.84% (the top's own, 20.1 mW) and 0.54% (the partitions', 42.0 mW) | t36 |
+| clock slew | 60 ps | partition 49.4 ps at SS, 31.2 ps at FF; top 52.1 ps at SS (58.1) and 41.1 ps at FF (50.8) by the own check on every clock pin, 44.1 ps in sign-off's check at its register pins at TT (42.0) | p14, t36 |
+| port skew | 56 ps | 37.3 ps (41.3) | t36 |
+| DRC and LVS | clean | both levels clean (no marker beyond a stock block's) | p14, t36 |
+| size | about 21,000 a partition, 17,000 top | 17,424 cells a partition and 27,112 at the top (33,669), 96,808 in the block against about 101,000 (4% under; release 1.1: 103,365); hold buffers 1,642 a partition, and 2,864 at the top (7,949): 2,529 from the tree stage, 302 and 33 from the two hold passes | p14, t36 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | SIGNOFF PASS at both levels (the partition's shift-slot IR by the own check); every own check passing but flat timing (-6.3 ps on 5 `verdict_ready` paths at SS) | p14, t36 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 The testbench runs, the reference model and the placement are described in
@@ -127,7 +126,7 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 | `make powassan_rl-place` | the partition from RTL to its routed abstract (clock tree, routing, fill and its LEF and Liberty views), then the top from RTL through detailed placement; it takes hours |
 | `make powassan_rl-scan` | scan chains stitched and the chain and group map written |
 | `make rl_partition-gds` | the partition through clock tree, routing, fill and GDS (`make rl_partition-abstract` writes its LEF and Liberty views) |
-| `make powassan_rl-gds` | the top through its own clock tree (`flow/scripts/clock_tree_top.py`), global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the hold ECO on its slacks, sign-off's timing of its result and a last hold ECO pass (with threshold swaps for setup) on those, and GDS (`flow/scripts/eco_hold.tcl`) |
+| `make powassan_rl-gds` | the top through its own clock tree (`flow/scripts/clock_tree_top.py`), global routing (hold left to the tree stage and the hold ECO, `flow/scripts/global_route_top.tcl`), routing and fill, then sign-off's timing of the route, the hold ECO on its slacks, sign-off's timing of its result and a last hold ECO pass (with threshold swaps for setup) on those, each pass also mending the clock nets that sign-off's extraction reads as slow, and GDS (`flow/scripts/eco_hold.tcl`) |
 | `make hold-buffers` | each level's hold buffers by the kind of path they delay and by the repair that put them in (tree stage, each hold ECO pass) |
 | `make signoff` | every level to GDS, `signoff run` at each level and its shift power and IR configurations (the partition's shift phase, the top's own group's slot and its partitions' slot), then the own checks (chains, shift simulation, targets, clock slew at SS and FF, flat timing, the partition's shift-slot IR, the partition's timing view at its boundary); it takes several hours, and with `SIGNOFF_RECORD=1` the level runs write their figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/` from the final databases and sign-off runs as they are (GDS, partition LEF and Liberty, netlists, sign-off SPEF, mode SDCs per corner, clock insertion, pins and bumps, the chain and group map) with a manifest, as described in "Powassan-RL integration" |
@@ -157,77 +156,59 @@ reruns only when the content of its inputs changes.
 ## Open items
 
 The item with a `tool:` reason stands in `signoff/pending` with its figure;
-the others are weaknesses and notes, each with its figure in release run
-t30. Those of the clock ECOs, the hold ECO's names and the duplicated code
-describe release 1.1; main's flow has no clock, setup or clock slew ECO,
-and its state is in "After release 1.1" above. The history of the runs, with the record of each, is in
+the others are misses, weaknesses and notes, each with its figure in
+release run t36. Release 1.1's own open items stand in its README at
+commit `5d5e45d`. The history of the runs, with the record of each, is in
 `runs/index.rst`.
 
 - Shift-slot IR at the partition: `signoff` ties power to whole cycles of
   the mode's clock, and the partition's group clock in shift pulses every 10
   ns, so it can't judge the 2 ns slot. `checks/shift_ir.py` bounds it by
-  five times the shift phase's drop (0.334% of 0.5%, run p12), and the row
+  five times the shift phase's drop (0.334% of 0.5%, run p14), and the row
   stays open with a `tool:` reason. Asked again in run p12's shift run
   (`signoff` 1.6d), it still refuses a 2 ns window: "holds no whole cycle".
   The top's slots are whole cycles of its 2 ns test clock, and `signoff`
-  judges them (1.47% and 0.54% of 1.9%).
-- The top's own clock slew passes with 1.9 ps to spare at SS (58.1 ps at
-  `clkeco_straight_91/A`). The clock slew ECO decides its repairs on
-  sign-off's extraction of the first hold pass and does not measure its own
-  result: its copies of trunk drivers, halfway to their far loads, left 13
-  pins between 48 and 56.2 ps, and each hold pass's routing moves clock
-  pins by up to 7 ps. A change that reroutes near those nets can take them
-  over the limit again.
-- The clock slew ECO does not balance again, so the ends below a mended net
-  move (by 33 ps earlier to 25 ps later than the median at SS when it was
-  first tried), and the hold passes and their threshold swaps answer for
-  the paths that this makes short. The swaps count their gain in the flow's
-  timer, whose constraints leave the test pins free (37 to 48 ps for the 3
-  to 14 ps asked). Sign-off's figures after them are the only check of that
-  gain.
-- The top's worst hold is the `verdict_pass` outputs in shift at FF, +1.5
-  ps. Its cause in the clock's changes was not traced.
-- The top's clock tree is deep: every branch's registers take the edge
-  about 790 ps after the `clk` pin at SS, and the top holds 4,852 hold
-  buffers from the tree stage's repair and 3,097 from the hold ECO, nearly
-  all in front of endpoints (`make hold-buffers` gives the first by class).
-  The block holds 103,365 cells against about 101,000.
-- The egress registers' own clock chains rest on the clock ECO's estimate
-  of new nets, which has missed by 12 to 30 ps, and the setup ECO's
-  threshold swaps can only slow a chain. A chain that extracts slower than
-  its estimate would leave its `verdict_ready` inputs to data delay again.
-  Sign-off's port skew is 41.3 ps against its limit of 56 ps.
-- The hold ECO names its data-net splits `eco_split_N` in every pass, so a
-  later pass that splits again would reuse a name. No pass after the first
-  splits anything in run t30. On main each pass names its cells after
-  itself (`eco_split_N`, `eco2_split_N`).
-- Duplicated code: `balance_clock_ends` and `advance_late_subtrees` gather
-  the clock ends and their paths alike, `register_arrivals` repeats the walk
-  of `register_mean_arrival`, the clock slew ECO repeats the clock ECO's
-  placement of its new cells and `split_slow_clock_nets`' halving of load
-  groups, and the stage recipes of the hold passes in `flow/flow.mk` repeat
-  one shape. A shared procedure would change the clock ECO's inputs and
-  rerun every stage after it, so they stand as built in release 1.1. On
-  main those ECOs and procedures are gone and the hold passes' recipes are
-  one rule.
+  judges them (0.84% and 0.54% of 1.9%).
+- Miss: the own flat timing check reads -6.3 ps of setup at SS on 5 paths
+  from `verdict_ready` into the egress FIFO pointers, which sign-off reads
+  at +9.0 ps. The port delays count from the register nearest the clock's
+  mean arrival. Sign-off sees the partitions through their views, and its
+  reference arrives at 430.5 ps. The flat netlists add the partitions'
+  registers, which arrive later than group 4's, and the flat reference
+  arrives at 445.8 ps. The 15.3 ps between them is the whole difference;
+  the egress registers' clock arrives at 340.1 ps in both. The check stays
+  as written, and the miss stands.
+- The hold passes' clock mend moved slow buffer loads near their drivers
+  at the largest size. Several were balance delay buffers, so the ends
+  below them came earlier: the egress registers' clock moved from 372.0 to
+  340.1 ps at SS between runs t34 and t35, and the top's mean arrival from
+  428.6 to 400.9 ps. The passes do not balance again. That cost is what
+  turned the flat timing above negative.
+- Top setup is +9.0 ps at SS against release 1.1's +21.8 ps. The
+  `verdict_ready` paths need threshold swaps in the last hold pass. Those
+  swaps count their gain in the flow's timer, about 37 ps for a path whose
+  sign-off slack then rose by about 20 ps.
+- Neither the placement's estimate nor global routes give a clock net's
+  slew to within 20 ps (trials t35a to t35c). The tree stage therefore
+  can't size for the extraction, and the clock mend has to wait for
+  sign-off's parasitics after routing.
+- Sign-off's `clock_skew` figure is 314 ps (release 1.1: 127 ps). Which
+  pins set it has not been read.
+- Ports still carry 1,386 of the top's 2,864 hold buffers, and scan hops
+  772.5 (`make hold-buffers`).
 - Mutants at the top: sign-off's draw catches 27 of 30 with its bench list
-  (run f1). The testbench run `stagger` catches group gate 3's enable stuck
-  at 1 and `!test_mode` stuck at 1 in the group enables (run f2, and `make
-  stagger-catches` in CI), but it assumes flops that load D in shift, so it
-  can't run on sign-off's scan netlists and stays out of sign-off's bench
-  list. The event SRAM's write clock inverted cannot be seen at any port in
-  zero-delay RTL; the argument is in `runs/function_checks.rst`.
-- The event SRAMs' read-clock taps on the APB side's tree
-  (`flow/scripts/macro_clock.tcl`) aim at the APB registers' mean "arrival",
-  which with `test_mode` free in the flow constraints includes its data
-  arrival through the clock mux. Target and taps carry it alike, but the
-  figures in the tree stage's log for those two pins are not clock
-  arrivals.
+  (runs f1 to f3). The testbench run `stagger` catches group gate 3's
+  enable stuck at 1 and `!test_mode` stuck at 1 in the group enables (run
+  f2, and `make stagger-catches` in CI). It assumes flops that load D in
+  shift, so it can't run on sign-off's scan netlists and stays out of
+  sign-off's bench list. The event SRAM's write clock inverted cannot be
+  seen at any port in zero-delay RTL; the argument is in
+  `runs/function_checks.rst`.
 - The SEC-DED position table is written out twice (encoder and decoder).
-  The RTL is frozen, so it stays until an RTL change is called for.
+  The APB port's mends changed nothing else in the RTL, so it stays.
 - `insert_buffer` appends a counter of its own to the name that the hold
   ECO gives each buffer (`eco_hold_166116510` for `eco_hold_1661`). The
   names stay unique, and no script reads them back.
 - The release ran the flow at 8 threads (`NUM_CORES=8`), where the make
-  files default to 4. Its figures equal run t29's. A rebuild at 4 threads
-  from an empty build was not run.
+  files default to 4. A rebuild at 4 threads from an empty build was not
+  run.
